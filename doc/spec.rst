@@ -1,0 +1,514 @@
+=========================
+Knysna-RP specification
+=========================
+
+Knysna-RP is the protocol-buffer record parser slice of the training-input
+offload chip. The chip carries eight slices between its storage decompressors
+and its tensor packer, so hosts never parse example records themselves. Each
+slice takes TFRecord-framed ``tf.train.Example`` records on a 128-bit stream,
+checks the framing, walks the wire format, matches each feature name against a
+loaded schema of up to 256 features, decodes float and int64 lists, and sends
+each record's features as a fixed output image followed by a summary word.
+
+The slice is built in ASAP7 as one flat level, ``knysna_rp``, of about 50,000
+placed cells and 12 SRAM macros, clocked at 1.0625 GHz. No partition is
+hardened. What you see at the ports and registers is specified in the
+interface guide (``doc/interface.rst``), and the chip team's notes are in
+``doc/integration.rst``. This document is the plan, with the floorplan and the
+clocking.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Unit (instance)
+     - Does
+     - Main state
+   * - Ingress (``u_ingress``)
+     - Registers the pins, checks the byte enables and record framing of
+       each beat, discards beats outside a record, writes and reads the
+       ingress buffer
+     - 2 x ``fakeregfile_128x64`` for the data, a 128 x 7 flop array for
+       start, end, bad and last-byte index
+   * - Framing checker (``u_framing``)
+     - CRC32C over 16 bytes a cycle with partial first and last words, the
+       length field and both masked CRCs
+     - CRC state, two or three stages off the parse path
+   * - Tokenizer (``u_tokenizer``)
+     - 48-byte window of three beats, tag and varint decode precomputed at
+       all 32 byte positions one beat ahead, one field header or one run of up
+       to 16 bytes a cycle, the length stack, the shifter that presents 16
+       bytes at the cursor
+     - Window, cursor, 24-bit position, 8 x (24-bit end, level kind)
+   * - Name matcher (``u_matcher``)
+     - Folds the key at 16 bytes a cycle, multiplies by the 64 x 64 matrix,
+       reads the bucket's displacement and then both tables, and compares the
+       full hash
+     - 4,096 matrix flops, hash and descriptor tables
+   * - Value decoders (``u_decode``)
+     - ``LANES`` varints a cycle (``rp_varint_lane`` each), boundaries found
+       by a prefix scan of continuation bits, or four floats a cycle
+     - One or two registered stages
+   * - Scatter writer (``u_scatter``)
+     - Element address from the descriptor, lane-to-bank crossbar, one
+       combining register per bank index, count word register, group swap,
+       drain with read-and-clear, summary word, zero sweep, ABORTED word
+     - 8 x ``fakeram_256x128`` in groups A and B
+   * - Register port (``u_regs``)
+     - Request/acknowledge front on ``reg_clk``, four-phase handshake into
+       ``clk``, register file, schema load
+     - About 90 flops on ``reg_clk``
+
+Beats flow from the ingress buffer into the tokenizer, which walks the payload
+and hands keys to the matcher and value runs to the decoders. The framing
+checker watches the same beats and gives one result per record a few cycles
+after its last beat. The tokenizer closes each record with a RECORD token
+only after it has taken that result. The decoders pass elements to the
+scatter writer, which fills one bank group while the other drains onto the
+feature stream.
+
+Word *w* of the filling group lives in bank *w* mod 4, row *w* / 4. A
+feature's count word waits in a register until its bank has a free cycle,
+so it never stalls the list's last value word. The drain sends words up to the
+highest one the record wrote and writes each back to zero in one of the three
+idle cycles its bank has before its next read. A dropped record's written rows
+are zeroed before its group fills again.
+
+The tokenizer's next cursor and length stack update must finish in one cycle,
+because the parse of each window depends on the last. This loop is the
+design's critical path. It is kept short by registering the per-position
+decode of the current and the next beat one cycle ahead, so the loop is a
+one-hot select by cursor, one 25-bit add, parallel compares of the new
+position against all eight stack ends (several levels may pop at once) and the
+next-action decode. The run length of the next ``LANES`` varints is also
+precomputed per position. The buffer read data, the framing CRC, the shifter
+output, the matcher (about four cycles after a key's last byte) and the
+decoders are registered stages around the loop. The tokenizer waits at the
+start of a feature's values until the matcher's result is known.
+
+``LANES`` is 4 in the plan, and 2 to 6 are allowed. It moves the size more than
+any other choice, so it is set at the first synthesis to bring the placed
+count nearest 50,000 cells.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+     - Everything except the register port front
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+     - Register port front only
+
+The modes are functional (``func``) and scan shift (``shift``, ``scan_en`` at
+1). Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+TT is used for power and IR drop. The uncertainty is 28 ps for setup and 8 ps
+for hold on every clock in every mode.
+
+The only crossings are the register port handshake and the front's view of
+the core reset. The handshake uses a four-phase request level from the front
+and an acknowledge level from the core, each through a two-flop synchronizer
+(``rp_sync``). The transfer's address and data are held stable in front
+registers for the whole handshake, so they cross without synchronizers. Both
+levels return to 0 in reset. The request synchronizer in the core and the
+acknowledge synchronizer in the front reset to 1, so each side must see the
+other's level low before a rising level counts. A reset on either side
+therefore cannot start or repeat a transfer.
+
+Each domain has one ``rp_reset_sync``. It is two flops cleared asynchronously
+by the raw reset, followed by two plain retiming flops. The first two are the
+only asynchronous flops and are not scanned. The retimed output is the
+domain's synchronous reset for every other flop and for gating
+``rec_ready`` and ``feat_valid``. ASAP7 has no scan flop with an asynchronous
+reset, which is why every other flop resets synchronously. The retiming flops
+keep an asynchronous assertion from reaching synchronous reset inputs in the
+middle of a cycle, where it could corrupt the kept schema. The register front
+also catches ``rst_n`` with a flop that ``rst_n`` sets asynchronously,
+followed by two ``reg_clk`` synchronizer flops, so it sees a core reset of any
+length. What each reset does and its minimum length are given in the interface
+guide.
+
+A core reset keeps the schema. The 64 x 64 matrix flops have no reset, and
+both tables are SRAM. Bank rows do not reset either, so after every core reset
+the scatter writer writes zero to all 256 rows of the eight banks in parallel.
+
+
+Scan and clock gating
+=====================
+
+Every flop except the first two of each reset synchronizer becomes an
+``SDFHx*`` scan flop by a database swap after the floorplan. These flops have
+only a QN output, so the chains invert. The flow stitches 16 chains by location
+after global placement and balances them within 10%. The ``reg_clk`` flops
+join the end of a ``clk`` chain behind a ``DLLx1`` lockup latch, because a
+chain of their own would break the balance.
+
+``scan_en`` drives every scan enable and the ``SE`` input of every clock gate.
+Each macro wrapper holds its chip and write enables off while ``scan_en`` is
+1, so shifting never disturbs a memory.
+
+Clock gates are ``ICGx*`` cells. ``rp_clock_gate`` wraps ``ICGx1_ASAP7_75t_L``
+for the matrix row halves, and synthesis adds gates on register enables of
+eight bits or more. The main gated groups are the matrix rows, the combining
+registers and the window registers.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_ingress/u_fifo_lo``, ``u_fifo_hi``
+     - ``fakeregfile_128x64``, two-port
+     - 8.36 x 33.6
+     - Ingress buffer, 128 beats, bits 63:0 and 127:64
+   * - ``u_matcher/u_hash_table``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Full hash of each schema entry
+   * - ``u_matcher/u_desc_table``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Descriptors and bucket displacements
+   * - ``u_scatter/u_bank_a0`` to ``a3``, ``u_bank_b0`` to ``b3``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Output image, groups A and B
+
+Each macro stands behind a wrapper (``rp_fifo_ram``, ``rp_table_ram``,
+``rp_bank_ram``), and the macro inside each wrapper instance is ``u_macro``.
+The simulation models in ``rtl/macros/`` are the project's own and match the
+LEF pins exactly. The design never reads and writes one buffer address in the
+same cycle.
+
+The kit's macro Liberty is typical only. Sign-off derates it by 10%, and every
+figure in this document that rests on it is an estimate. A macro read gives
+218 ps clock-to-Q, 240 ps derated (estimate), so every read port is
+registered before any other logic. Macro inputs are driven from flops, and
+they need up to five hold buffers each at FF (about 1,400 inputs), so room is
+left in front of the macro pins.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 2:1 rectangle with its northeast quarter cut out for the
+decompressor's history buffer. Its size follows from 46% utilization, counted
+as standard cells plus macros over the L-shaped core area, on the scan netlist
+at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 8 x ``fakeram_256x128`` (16.72 x 84.0)
+     - 11,236
+   * - 2 x ``fakeram_256x64`` (16.72 x 42.0)
+     - 1,404
+   * - 2 x ``fakeregfile_128x64`` (8.36 x 33.6)
+     - 562
+   * - Standard cells (estimate)
+     - 7,300
+   * - Total
+     - 20,502
+
+At 46% the L needs 44,570 um2. An L of height *H* and width 2\ *H* has an area
+of 1.5 *H*\ :sup:`2`, so *H* is 172.4 um. The core is 344 x 172 um, an L of
+44,376 um2 at 46.2% utilization. Two stacked buffer banks need 168.0 um, which
+leaves 4.0 um (about 14 rows) between the north and south bank pairs. That gap
+faces no macro pin and carries only cell rows and straps, so the height holds.
+The outline is fixed at RTL freeze and never grows.
+
+The die is rectilinear (six points) if every stage accepts it. Otherwise it is
+the bounding box, with the notch blocked for placement, for routing on every
+layer and for the power grid, and with the notch's edge treated as a block
+edge for pins.
+
+Placement
+---------
+
+::
+
+   y=172 +-------------------------+
+         | D |  A0 B0     A1 B1  | X |
+         | R |                   | X |           notch (history buffer)
+    y=86 | A |- - - - - - - - - -| X +--- record pins, lane 0 .. 15 ----+
+         | I |  A2 B2     A3 B3  | X |  matcher   tokenizer    FIFO x2  |
+         | N |                   | X |  lanes     framing              |
+     y=0 +---+-------------------+---+--tables--regs-------------------+
+        x=0                         x=172                             x=344
+
+The drawing marks the drain column (DRAIN) and the crossbar (X). The feature
+pins are on the west edge, and the clocks, the register port and scan are on
+the south edge.
+
+The back end fills the west square (172 x 172 um). The eight banks form four
+pin-facing pairs, A\ *k* with its pins east beside B\ *k* with its pins west,
+with a channel of 12 to 14 um that holds bank index *k*'s combining register
+and its 2:1 read multiplexer. Two pairs sit flush with the north edge and two
+with the south edge. The drain and output registers form a column along the
+west edge beside the feature pins. The crossbar sits east of the banks, next to
+the inner corner.
+
+The front end fills the southeast quarter (172 x 86 um). The two buffer
+macros sit flush with the east edge under the east end of the record pins.
+The input registers form a row under the pins, and the framing checker and the
+tokenizer take the middle. The matcher and the lanes lie to the west toward
+the crossbar. The two tables sit flush with the south edge at the quarter's
+west end, next to the register block and its pins.
+
+Macros are placed R0, MY, MX or R180 only, because their pins are on
+horizontal M4 and must stay on a vertical edge. They sit on the manufacturing
+grid and flush with core edges. The inner corner is where the front end's
+buses turn north to the upper pairs, so a partial placement blockage keeps the
+density near it at about half. M5 to M7 over the banks carry the drain and
+crossbar buses, because the macro obstructions stop at M4. The tokenizer keeps
+whitespace around it for ECO 1.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+   * - North-facing edge under the notch
+     - ``rec_data`` byte lane 0 at the west end, lanes in order eastward,
+       then ``rec_byte_en``, ``rec_valid``, ``rec_start``, ``rec_end`` and
+       ``rec_ready`` east of lane 15
+   * - West
+     - ``feat_data`` bit 0 at the north end, bits in order southward, then
+       ``feat_valid``, ``feat_summary`` and ``feat_ready``
+   * - South, near x = 172 um
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+   * - South, east half
+     - Register port, beside the register block
+   * - South, west half
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+The record pins are 148 in 172 um and the feature pins 131 in 172 um.
+
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails, M5 and M6 straps over the logic and over every
+macro (reaching the macros' M4 supply pins), and an M8 and M9 mesh that carries
+the block's supply pins. Nothing of the grid enters the notch. Signal routing
+stays on M1 to M7.
+
+Static IR drop must stay within 2% of the supply on each rail, counted from
+the block's M9 pins, with 2.5 mW for each buffer bank and 1.5 mW for each other
+macro (26 mW of macros in all). The 2% is the block's whole budget. The chip's
+own grid drop to those pins is budgeted separately at the chip level, because
+the two drops add.
+
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (SS)
+     - ps
+   * - Period
+     - 941
+   * - Setup uncertainty
+     - 28
+   * - OCV, about 5% of the path
+     - 45
+   * - ``SDFHx1`` clock-to-QN
+     - 65
+   * - ``SDFHx1`` setup
+     - 25
+   * - Logic and wire in a stage
+     - 778
+   * - Reserve in the tokenizer loop for ECO 1
+     - 60
+   * - Logic and wire in the tokenizer loop
+     - 718
+
+A macro read stage has 941 - 240 - 28 - 45 - 25 = 603 ps from the macro's
+output to the capturing flop (estimate), so only wire and buffering may stand
+there.
+
+The record stream's inputs are registered in the first flop. With 375 ps of
+input delay they have 941 - 375 - 28 - 25 = 513 ps, about 470 ps after OCV.
+The feature stream's outputs and ``rec_ready`` come straight from flops, or
+from one AND with the retimed reset. With 470 ps of output delay they have
+941 - 470 - 28 - 65 = 378 ps, about 350 ps after OCV. The port flops sit next
+to their pins on short clock leaves, so the clock skew at the ports stays
+small. The register port has 1.8 ns of delay each way in a 4.0 ns period, which
+leaves more than 2 ns. In shift mode every port has 4.0 ns each way.
+
+Vt assignment starts from LVT for every cell, flops and clock buffers
+included. SLVT is used for repair on at most 25% of the cells. RVT is swapped
+in off the critical paths to save leakage, as in the dual-threshold section of
+chapter 2 of *A new technique for reducing power consumption in CMOS circuits
+by reducing leakage current and glitch power*.
+
+The wide XOR sums (CRC32C over 16 bytes, the 64-bit key fold and the 64 x 64
+matrix product) are restructured as balanced trees of two- and three-input
+XOR. *Optimal decomposition of multi-input modulo-two adders* gives, in its
+table of decompositions with minimum switching activity, the grouping that
+keeps both the depth and the glitch activity low.
+
+
+Cell budget
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - Ingress
+     - 3,000
+   * - Framing checker
+     - 4,500
+   * - Tokenizer
+     - 10,000
+   * - Name matcher
+     - 15,000
+   * - Value decoders (1,500 a lane, four lanes)
+     - 6,500
+   * - Scatter writer
+     - 6,500
+   * - Register port
+     - 2,000
+   * - Synthesized
+     - 47,500
+   * - Hold buffers at macro inputs, scan-shift hold buffers, clock tree
+     - 10,000
+
+Every cell count is an estimate until the first synthesis. The hold buffers
+and the clock tree are added after synthesis, so ``LANES`` is chosen from the
+first synthesis to bring the placed count nearest 50,000.
+
+
+Throughput
+==========
+
+The figures, their goals and the int64 bounds are stated in the interface
+guide. The design meets them as follows.
+
+The ingress takes one beat a cycle and the ingress buffer absorbs the
+difference between the stream and the tokenizer. Inside a packed float run the
+tokenizer takes 16 bytes a cycle at any byte offset, because the shifter
+presents the 16 bytes at the cursor from the 48-byte window. A run of 16 float
+bytes touches at most two image words, which lie in different banks, so the
+fill never stalls it. Inside a packed int64 run the tokenizer takes the
+precomputed run of up to ``LANES`` whole varints that fit in 16 bytes. The
+image holds two int64 values a word and the drain sends one word a cycle,
+which is the bound on sustained int64 output.
+
+For the whole-record float figure, a record of one packed list of 3,840 floats
+with a short key is about 15,401 bytes, or 963 beats. Its value run takes 960
+cycles. The goal allows 990 cycles a record, so field headers, the key, the
+matcher's wait and the framing result have 30 cycles. They need about 15
+(estimate). The drain of 961 words and the summary word overlaps the next
+record's fill. The drain never waits for ``OUT_WORDS``, because it stops at
+the highest word written.
+
+
+Late changes designed in
+========================
+
+ECO 1 clamps a nested length that overruns its parent to the parent's
+remainder and flags the feature truncated, instead of dropping the record.
+It changes the push compare inside the tokenizer loop, about 60 gates. The
+base keeps 60 ps of the loop's routed setup slack at SS in reserve and leaves
+whitespace around the tokenizer. The count word's TRUNCATED bit and the
+summary's TRUNCATED flag are already defined and read 0 in the base.
+
+ECO 2 adds a clearable 16-bit saturating count of unmatched names at register
+address 0x006, which the base reserves. It is about 120 gates in the ``clk``
+domain. The register decode and read multiplexer are in ``clk`` and the
+matcher's unmatched pulse exists in the base, so no new crossing is needed.
+
+Each ECO is a script on the routed database, with any RTL change as a patch in
+``eco/``. New flops join existing clock leaves and scan chains, at most 2% of
+the instances move, and the clock tree, macros, pins and grid stay as they
+are.
+
+
+Verification
+============
+
+The reference model lives in ``model/``. ``python3 model/generate_cases.py``
+writes the case files into ``tests/cases/``, and ``python3 -m unittest
+discover -s model/tests -t .`` runs the model's own tests, including the
+schema compiler's placement of 256 random names. The self-checking testbench,
+``knysna_rp_tb`` in ``tb/``, is written from the interface guide and compares
+the feature stream and the registers with the model's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Bench run
+     - Covers
+   * - ``+test=workload``
+     - Sustained float workload with the full schema loaded, the float
+       figures and the activity for power
+   * - ``+test=int64``
+     - Packed int64 lists, the int64 figure, and 6- and 10-byte values at
+       their lower rates
+   * - ``+test=schema``
+     - A 256-feature schema of random names
+   * - ``+test=mixed +seed=1``
+     - Mixed records of every supported form
+   * - ``+test=mixed +seed=2``
+     - The same with random back-pressure on both streams
+   * - ``+test=errors``
+     - Every error flag, dropped records and the clearing of their rows
+   * - ``+test=offsets``
+     - Lists at every byte offset, keys of 1, 16, 17 and 40 bytes, count
+       word and last value word in one bank
+   * - ``+test=regs``
+     - Register map, access rules, enable and disable under traffic, hosts
+       that drop ``reg_req`` late
+   * - ``+test=core_reset``
+     - Core reset alone at its minimum length in mid-traffic and in each
+       cycle of a transfer, the ABORTED word, an access right after the reset
+   * - ``+test=front_reset``
+     - Register port reset alone, ``reg_req`` high at its release
+   * - ``+test=both_resets +seed=3``
+     - Both resets at their minimum lengths, alone and together, from a
+       random start state
+
+The design review and the runs that cover each finding are kept in
+``doc/design_review.rst``.
+
+
+RTL freeze
+==========
+
+RTL freeze is not declared yet. At freeze the outline joins the sign-off
+limits and never changes afterwards.

@@ -1,0 +1,1 @@
+# Knysna-RP reference model
