@@ -426,9 +426,8 @@ Several errors in one record are reported as follows.
 * BEAT, when set, is the only error flag.
 * Otherwise every framing flag that applies is set (bits 1 to 3). The header
   CRC is checked when the record has at least 12 bytes. The payload CRC is
-  checked when *len* is below 2^24 and the record has at least 16 + *len*
-  bytes, using the four bytes that follow the payload. A record that runs
-  long can therefore show LENGTH and PAYLOAD_CRC together.
+  checked only when LENGTH is clear, so LENGTH and PAYLOAD_CRC are never
+  reported together.
 * Walk flags (bits 5 to 9) are reported only when no framing flag is set.
   The walk stops at its first error, so at most one of them is set.
 * Within one field the checks run in the order VARINT, PARSE, OVERRUN,

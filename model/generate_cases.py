@@ -417,7 +417,7 @@ def errors_case():
     case.add(km.frame(bad_walk, **both_crcs), framed=True, intended=dropped | km.FLAG_HEADER_CRC | km.FLAG_PAYLOAD_CRC)
     good()
     long_record = km.frame(bad_walk, payload_crc=mask_wrong(bad_walk)) + bytes(5)
-    case.add(long_record, framed=True, intended=dropped | km.FLAG_LENGTH | km.FLAG_PAYLOAD_CRC)
+    case.add(long_record, framed=True, intended=dropped | km.FLAG_LENGTH)
     good()
 
     # Overruns, including the positions that wrap at 2^24

@@ -778,8 +778,8 @@ def parse_record(data, tables, out_words=IMAGE_WORDS, cut=False, beat_bad=False)
     ):
         flags |= FLAG_LENGTH
 
-    # Check the payload, also in a record that runs long
-    if length_field_value is not None and length_field_value < POSITION_LIMIT and len(data) >= 16 + length:
+    # Check the payload of a record whose extent is right
+    if not flags & FLAG_LENGTH:
         stored = int.from_bytes(data[12 + length:16 + length], "little")
         if stored != mask_crc(crc32c(memoryview(data)[12:12 + length])):
             flags |= FLAG_PAYLOAD_CRC

@@ -426,6 +426,8 @@ module rp_framing (
   end
 
   assign frame_valid = queue_count != 5'd0;
-  assign frame_flags = queue[queue_read];
+
+  // Report a byte-enable fault alone
+  assign frame_flags = queue[queue_read][3] ? 4'b1000 : queue[queue_read];
 
 endmodule

@@ -91,6 +91,8 @@ module rp_regs #(
   logic        read_only;
   logic        simple_error;
   logic [31:0] simple_data;
+  logic        enable_held;
+  logic        enable_in_force;
 
   rp_regs_front u_front (
     .reg_clk           (reg_clk),
@@ -179,7 +181,7 @@ module rp_regs #(
     end else if (read_only) begin
       simple_error = command_write;
       if (address_status && !command_write) begin
-        simple_data = {28'd0, fifo_empty, sweep_busy, parser_idle, enable};
+        simple_data = {28'd0, fifo_empty, sweep_busy, parser_idle, enable_in_force};
       end else if (address_record && !command_write) begin
         simple_data = record_count;
       end else if (address_drop && !command_write) begin
@@ -213,6 +215,17 @@ module rp_regs #(
       end
     end
   end
+
+  // Hold the enable in force while a record is parsed
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      enable_held <= 1'b0;
+    end else if (parser_idle) begin
+      enable_held <= enable;
+    end
+  end
+
+  assign enable_in_force = parser_idle ? enable : enable_held;
 
   // Write a matrix half row
   always_ff @(posedge clk) begin

@@ -81,7 +81,7 @@ module rp_tokenizer #(
   localparam logic [1:0] STATE_MATCH    = 2'd1;
   localparam logic [1:0] STATE_MISMATCH = 2'd2;
 
-  // Count set bits below each position, modulo 16
+  // Count terminators below each byte
   function automatic logic [31:0][3:0] prefix_count(input logic [31:0] bits);
     logic [6:0][2:0] quad;
     logic [7:0][3:0] base;
@@ -112,7 +112,7 @@ module rp_tokenizer #(
     end
   endfunction
 
-  // Count set bits below each position of 16, up to the total
+  // Count terminators in 16 bytes
   function automatic logic [16:0][3:0] prefix_count_short(input logic [15:0] bits);
     logic [3:0][2:0] quad;
     logic [3:0][3:0] base;
@@ -132,7 +132,7 @@ module rp_tokenizer #(
     prefix_count_short[16] = base[3] + 4'(quad[3]);
   endfunction
 
-  // Length of the varint whose terminator is the first set bit
+  // Find a varint's length
   function automatic logic [3:0] first_length(input logic [9:0] terminators);
     logic [9:0] below;
     first_length = 4'd0;
@@ -142,7 +142,7 @@ module rp_tokenizer #(
     end
   endfunction
 
-  // One past the highest set bit
+  // Find the last terminator
   function automatic logic [4:0] last_end(input logic [15:0] bits);
     logic [15:0] above;
     last_end = 5'd0;
@@ -152,7 +152,7 @@ module rp_tokenizer #(
     end
   endfunction
 
-  // Compare two 24-bit values in a tree
+  // Compare 24 bits as a tree
   function automatic logic greater(input logic [23:0] left, input logic [23:0] right);
     logic [31:0] above;
     logic [31:0] same;
@@ -167,7 +167,7 @@ module rp_tokenizer #(
     greater = above[0];
   endfunction
 
-  // Position after the first set bit of a contiguous run of positions 1 to 15
+  // Find a lane's start
   function automatic logic [3:0] start_edge(input logic [14:0] hits);
     logic [15:0] padded;
     padded = {hits, 1'b0};
@@ -177,7 +177,7 @@ module rp_tokenizer #(
     end
   endfunction
 
-  // One past the first set bit of a contiguous run
+  // Find a run's first hit
   function automatic logic [4:0] run_edge(input logic [15:0] hits);
     logic [16:0] padded;
     padded = {hits, 1'b0};
@@ -193,7 +193,7 @@ module rp_tokenizer #(
   logic [2:0]             window_start;
   logic [2:0]             window_end;
 
-  // Decode of every byte position of slots 0 and 1
+  // Decode per position, slots 0 and 1
   logic [1:0]             decode_done;
   logic [1:0][15:0][3:0]  position_varint;
   logic [1:0][15:0][3:0]  position_header;
@@ -210,7 +210,7 @@ module rp_tokenizer #(
   logic [21:0]            input_cycles;
   logic                   input_bad;
 
-  // Records taken to their last beat and not yet closed by a RECORD token
+  // Records awaiting their RECORD token
   logic [1:0]             closed_count;
   logic [1:0]             closed_length_error;
   logic [1:0]             closed_bad;
@@ -241,7 +241,7 @@ module rp_tokenizer #(
   logic                   end_pending;
   logic                   run_active;
 
-  // Errors found one cycle after their operation
+  // Errors found one cycle late
   logic                   defer_parse;
   logic                   defer_overrun;
   logic                   defer_depth;
@@ -264,7 +264,7 @@ module rp_tokenizer #(
   logic                   unmatched_step;
   logic                   value_step;
 
-  // Output word shared by the token and key streams
+  // Shared token and key word
   logic [127:0]           out_data;
 
   // Take beats into the window
@@ -286,7 +286,7 @@ module rp_tokenizer #(
   logic        push_end;
   logic [21:0] cycles_next;
 
-  // Take a beat while the window has room and the closed queue can hold the records it ends
+  // Accept a beat when there is room
   assign window_room = (count_after_shift != 2'd3);
   assign beat_cut = beat_start & input_open;
   assign beat_closes = {1'b0, beat_end} + {1'b0, beat_cut};
@@ -294,7 +294,7 @@ module rp_tokenizer #(
   assign beat_fire = beat_valid & beat_ready;
   assign beat_write = beat_fire & (beat_start | input_open);
 
-  // Check the record's extent on its last beat
+  // Check the record's extent
   assign start_target = {1'b0, beat_data[23:0]} + 25'd15;
   assign start_big = |beat_data[63:24];
   assign beat_position = {beat_start ? 21'd0 : input_beats, beat_last};
@@ -330,7 +330,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Count record cycles from the first beat taken
+  // Count record cycles
   always_ff @(posedge clk) begin
     if (beat_write & beat_start) begin
       input_cycles <= 22'd1;
@@ -339,7 +339,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Queue records taken to their last beat
+  // Queue closed records
   logic             record_issue;
   logic [1:0]       closed_count_next;
   logic [1:0]       closed_length_error_next;
@@ -354,7 +354,7 @@ module rp_tokenizer #(
     closed_short_next = closed_short;
     closed_cycles_next = closed_cycles;
 
-    // Retire the head with its RECORD token
+    // Retire the head
     if (record_issue) begin
       closed_count_next = closed_count - 2'd1;
       closed_length_error_next[0] = closed_length_error[1];
@@ -363,7 +363,7 @@ module rp_tokenizer #(
       closed_cycles_next[0] = closed_cycles[1];
     end
 
-    // Append a record cut by a new start
+    // Append a cut record
     if (push_cut) begin
       closed_length_error_next[closed_count_next[0]] = 1'b1;
       closed_bad_next[closed_count_next[0]] = input_bad;
@@ -372,7 +372,7 @@ module rp_tokenizer #(
       closed_count_next = closed_count_next + 2'd1;
     end
 
-    // Append a record ended by its last beat
+    // Append an ended record
     if (push_end) begin
       closed_length_error_next[closed_count_next[0]] = end_mismatch;
       closed_bad_next[closed_count_next[0]] = end_bad;
@@ -397,7 +397,7 @@ module rp_tokenizer #(
     closed_cycles <= closed_cycles_next;
   end
 
-  // Decode every position of the newest slot
+  // Decode the newest slot
   logic [1:0]        tail_slot;
   logic [31:0]       decode_terminators;
   logic [19:1]       decode_zero;
@@ -411,14 +411,14 @@ module rp_tokenizer #(
   logic [15:0][3:0]  group_target;
   logic [15:0][15:0] group_hit;
 
-  // Pair the newest slot with the incoming beat
+  // Pair it with the incoming beat
   assign tail_slot = window_count - 2'd1;
   for (genvar i = 0; i < 16; i++) begin : g_terminator
     assign decode_terminators[i] = ~window_data[tail_slot][8 * i + 7];
     assign decode_terminators[i + 16] = ~beat_data[8 * i + 7];
   end
 
-  // Check the tag bytes past the first for zero field bits
+  // Find zero field bits
   for (genvar i = 1; i < 16; i++) begin : g_zero_tail
     assign decode_zero[i] = (window_data[tail_slot][8 * i +: 7] == 7'd0);
   end
@@ -427,12 +427,12 @@ module rp_tokenizer #(
     assign decode_zero[i] = (beat_data[8 * (i - 16) +: 7] == 7'd0);
   end
 
-  // Find the varint length at each position
+  // Find varint lengths
   for (genvar p = 0; p < 21; p++) begin : g_scan
     assign scan_length[p] = first_length(decode_terminators[p +: 10]);
   end
 
-  // Add the varint that follows a tag of at most five bytes
+  // Add the varint behind a tag
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       follow_length[p] = 4'd0;
@@ -453,7 +453,7 @@ module rp_tokenizer #(
                             & ((scan_length[p] <= 4'd4) | decode_zero[p + 4]);
   end
 
-  // Find the end of the LANES-th varint within 16 bytes of each position
+  // Find where LANES varints end
   assign scan_count = prefix_count(decode_terminators);
 
   for (genvar p = 0; p < 16; p++) begin : g_group
@@ -464,7 +464,7 @@ module rp_tokenizer #(
     assign new_group_end[p] = run_edge(group_hit[p]);
   end
 
-  // Read the stack top and the decode at the cursor
+  // Read the stack top
   logic [7:0]       level_top;
   logic [7:0]       level_upper_one;
   logic [7:0]       level_short;
@@ -487,7 +487,7 @@ module rp_tokenizer #(
   // Find the innermost level
   assign level_top = level_valid & ~{1'b0, level_valid[7:1]};
 
-  // Prepare each level's small compares and upper decrement beside the cursor select
+  // Precompute per-level compares
   for (genvar k = 0; k < 8; k++) begin : g_level
     assign level_upper_one[k] = (level_remaining[k][23:5] == 19'd1);
     assign level_short[k] = level_upper_zero[k] & (level_remaining[k][4:0] <= 5'd16);
@@ -510,14 +510,15 @@ module rp_tokenizer #(
     end
   end
 
-  // Limit a run to 16 bytes and to the innermost end
+  // Limit a run
   assign top_zero = (limit == 5'd0);
 
   for (genvar j = 0; j < 16; j++) begin : g_limit
     assign limit_mask[j] = (5'(j) < limit);
   end
 
-  // Select the decode and the tag byte with the one-hot copy of the cursor
+  // Select the decode at the cursor
+  // The one-hot cursor copy keeps the select's fanout off the binary cursor.
   always_comb begin
     select_varint = 4'd0;
     select_header = 4'd0;
@@ -536,20 +537,27 @@ module rp_tokenizer #(
   end
 
   // Align 16 bytes at the cursor
-  logic [383:0] window_bytes;
+  logic [247:0] align_slot;
+  logic [183:0] align_eight;
+  logic [151:0] align_four;
+  logic [135:0] align_two;
   logic [127:0] aligned;
   logic [15:0]  aligned_terminators;
   logic [127:0] byte_mask;
 
-  assign window_bytes = {window_data[2], window_data[1], window_data[0]};
-  assign aligned = window_bytes[{1'b0, cursor, 3'b000} +: 128];
+  // Shift by the largest step first, so the low cursor bits drive the narrowest stages.
+  assign align_slot = cursor[4] ? {window_data[2][119:0], window_data[1]} : {window_data[1][119:0], window_data[0]};
+  assign align_eight = cursor[3] ? align_slot[247:64] : align_slot[183:0];
+  assign align_four = cursor[2] ? align_eight[183:32] : align_eight[151:0];
+  assign align_two = cursor[1] ? align_four[151:16] : align_four[135:0];
+  assign aligned = cursor[0] ? align_two[135:8] : align_two[127:0];
 
   for (genvar j = 0; j < 16; j++) begin : g_aligned
     assign aligned_terminators[j] = ~aligned[8 * j + 7];
     assign byte_mask[8 * j +: 8] = {8{limit_mask[j]}};
   end
 
-  // Decode the tag and length at the cursor
+  // Decode the tag and length
   logic [2:0]   wire_type;
   logic [3:0]   field_low;
   logic         field_zero;
@@ -584,7 +592,7 @@ module rp_tokenizer #(
   assign wire_fixed32 = (wire_type == 3'd5);
   assign wire_bad = ~wire_varint & ~wire_fixed64 & ~wire_length & ~wire_fixed32;
 
-  // Extract the length varint behind the tag
+  // Extract the length
   assign length_window = {56'd0, aligned};
   assign length_bytes = length_window[{2'b00, select_varint[2:0], 3'b000} +: 80];
 
@@ -609,7 +617,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Check the child's length against what the parent has left after the header
+  // Check for an overrun
   assign parent_low = {1'b0, top_remaining[4:0]} - {2'b00, select_header};
   assign parent_after = {parent_low[5] ? top_upper_less : top_remaining[23:5], parent_low[4:0]};
   assign length_overrun = length_big | greater(length_value, parent_after);
@@ -628,16 +636,16 @@ module rp_tokenizer #(
   logic       header_parse_error;
   logic [4:0] header_step;
 
-  // A header varint that meets the innermost end is a parse error
+  // A header varint that meets the innermost end is a parse error, as in the model.
   assign tag_missing = (select_varint == 4'd0);
   assign tag_cross = tag_missing ? (limit < 5'd10) : ({1'b0, select_varint} > limit);
 
-  // Tags of six bytes or more are treated as malformed varints
+  // Tags of six bytes or more are treated as malformed varints.
   assign tag_long = ~tag_missing & (select_varint > 4'd5);
   assign tag_good = ~tag_cross & ~tag_missing & ~tag_long;
   assign field_good = tag_good & ~wire_bad & ~field_zero;
 
-  // Check the varint or fixed value behind the tag
+  // Check the value behind the tag
   assign follow_need = select_length_bad ? {1'b0, select_varint} + 5'd10 : {1'b0, select_header};
   assign follow_cross = (follow_need > limit);
   assign fixed_need = {1'b0, select_varint} + (wire_fixed64 ? 5'd8 : 5'd4);
@@ -651,7 +659,7 @@ module rp_tokenizer #(
                             | (field_good & wire_length & follow_cross)
                             | (field_good & (wire_fixed64 | wire_fixed32) & fixed_cross);
 
-  // Take the tag with its length or varint value, or the tag alone before a fixed32 value
+  // Size the header step
   always_comb begin
     header_step = {1'b0, select_varint};
     if (wire_varint | wire_length) begin
@@ -673,16 +681,16 @@ module rp_tokenizer #(
   logic [2:0]        packed_count;
   logic [LANES*4-1:0] group_starts;
 
-  // Take LANES varints when they fit, else every varint ending inside the limit
+  // Size the group
   assign group_fits = (select_group_end != 5'd0) & (select_group_end <= limit);
   assign aligned_last_end = last_end(aligned_terminators);
   assign packed_step = group_fits ? select_group_end : (top_short ? limit : aligned_last_end);
 
-  // Near the run's end its last byte must end a varint
+  // Require a varint end at the run's end
   assign limit_terminator = aligned_terminators[4'(limit - 5'd1)];
   assign packed_error = ~top_zero & (tag_missing | (top_short & ~limit_terminator));
 
-  // Flag a later varint of eleven bytes or more in the group
+  // Flag an overlong varint
   always_comb begin
     long_varint = 1'b0;
     for (int j = 0; j < 6; j++) begin
@@ -690,7 +698,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Find where each varint of the group starts
+  // Find lane starts
   assign aligned_count = prefix_count_short(aligned_terminators);
   assign group_size = aligned_count[limit][2:0];
   assign packed_count = group_fits ? 3'(LANES) : group_size;
@@ -718,13 +726,13 @@ module rp_tokenizer #(
   assign op_run = ~value_pending & ~kind_message & (top_kind != KIND_RUN_INT);
   assign op_header = ~value_pending & kind_message & ~top_zero;
 
-  // Bytes taken this cycle, none when a message ends with no bytes left
+  // Choose the step
   assign step = ({5{op_value}} & 5'd4)
               | ({5{op_run}} & limit)
               | ({5{op_packed}} & packed_step)
               | ({5{op_header}} & header_step);
 
-  // Interpret the field in its message
+  // Interpret the field
   logic       in_payload;
   logic       in_features;
   logic       in_entry;
@@ -754,7 +762,7 @@ module rp_tokenizer #(
   assign in_list_float = (top_kind == KIND_LIST_FLOAT);
   assign in_list_int = (top_kind == KIND_LIST_INT);
 
-  // Every length-delimited field opens a level
+  // Classify fields
   assign push = op_header & wire_length;
   assign push_features = in_payload & field_one & wire_length;
   assign push_entry = in_features & field_one & wire_length;
@@ -766,7 +774,7 @@ module rp_tokenizer #(
   assign packed_int = in_list_int & field_one & wire_length;
   assign unpacked_int = in_list_int & field_one & wire_varint;
 
-  // Decide a Feature's list kind at its first list
+  // Decide the Feature's list kind
   assign list_same = (field_two & ~match_desc_held[1]) | (field_three & match_desc_held[1]);
   assign list_begin = list_header & (feature_state == STATE_NONE) & list_same;
   assign list_mismatch = list_header & (feature_state == STATE_NONE) & ~list_same;
@@ -819,7 +827,7 @@ module rp_tokenizer #(
   assign length_stop = (closed_count != 2'd0) & closed_length_error[0];
   assign defer_any = defer_parse | defer_overrun | defer_depth | defer_duplicate | defer_varint;
 
-  // Walk one operation when its bytes are decoded and the output is free
+  // Walk one operation
   assign walk_ready = (mode == MODE_WALK) & ~defer_any & ~length_stop & decode_done[cursor[4]] & ~wait_match & ~end_pending & out_free;
   assign op_varint_error = (op_header & header_varint_error) | (op_packed & packed_error);
   assign op_parse_error = op_header & header_parse_error;
@@ -835,7 +843,7 @@ module rp_tokenizer #(
 
   assign popped = level_hit & {8{~push}};
 
-  // Subtract the step in five bits and borrow from the decremented upper bits
+  // Subtract the step
   for (genvar k = 0; k < 8; k++) begin : g_less
     logic [5:0] low_less;
     assign low_less = {1'b0, level_remaining[k][4:0]} - {1'b0, step};
@@ -878,7 +886,7 @@ module rp_tokenizer #(
     assign write_here[k] = beat_write & (count_after_shift == 2'(k));
   end
 
-  // Choose each slot's data without the shift, so the shift only enables the slots
+  // Choose each slot's data without the shift, so the shift only reaches enables.
   for (genvar k = 0; k < 3; k++) begin : g_slot
     assign slot_enable[k] = window_shift | (beat_write & (window_count == 2'(k)));
   end
@@ -916,18 +924,18 @@ module rp_tokenizer #(
         end
       end
 
-      // Mark the first beat as started
+      // Mark the record started
       if (record_start) begin
         window_start[0] <= 1'b0;
       end
     end
   end
 
-  // Decode the newest slot once the beat behind it arrives, or at once for a last beat
+  // Decode the newest slot
   assign end_padded = {1'b0, window_end};
   assign tail_done = (tail_slot == 2'd0) ? decode_done[0] : ((tail_slot == 2'd1) & decode_done[1]);
   assign decode_write = (window_count != 2'd0) & ~tail_done & (beat_write | end_padded[tail_slot]);
-  // Pick slot 0's new decode without the shift, so the shift only enables the registers
+  // Choose slot 0's decode without the shift, so the shift only reaches enables.
   assign load_low = decode_write & ~tail_slot[1];
   assign write_low = (decode_write & (tail_slot == 2'd0) & ~window_shift) | window_shift;
   assign write_high = decode_write & (((tail_slot == 2'd1) & ~window_shift) | ((tail_slot == 2'd2) & window_shift));
@@ -959,7 +967,7 @@ module rp_tokenizer #(
   end
 
   // Update the walk
-  // Step through idle, walk, drain and finish
+  // Step through the modes
   always_ff @(posedge clk) begin
     if (core_reset) begin
       mode <= MODE_IDLE;
@@ -989,7 +997,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Open the payload level at byte 12 of the first beat
+  // Open the payload level
   always_ff @(posedge clk) begin
     if (core_reset) begin
       level_valid <= 8'd0;
@@ -1021,7 +1029,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Start at the payload and follow the walk, dropping slot 0 when the window moves
+  // Move the cursor
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cursor <= 5'd0;
@@ -1038,7 +1046,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Remember a fixed32 value behind its tag
+  // Remember a pending fixed32
   always_ff @(posedge clk) begin
     if (core_reset) begin
       value_pending <= 1'b0;
@@ -1057,7 +1065,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Wait for the matcher after a key's last chunk
+  // Wait for the matcher
   always_ff @(posedge clk) begin
     if (core_reset) begin
       wait_match <= 1'b0;
@@ -1068,7 +1076,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Hold the key's result for the rest of its entry
+  // Hold the key's result
   always_ff @(posedge clk) begin
     if (core_reset) begin
       key_seen <= 1'b0;
@@ -1094,7 +1102,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Mark each feature whose values start, and find a second start
+  // Track duplicate starts
   always_ff @(posedge clk) begin
     if (core_reset | record_start) begin
       duplicate_held <= 1'b0;
@@ -1105,7 +1113,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Set the seen bit a cycle after BEGIN; the next key's result comes several cycles later
+  // Set the seen bit a cycle after BEGIN, which is safe because the next key's result comes several cycles later.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       seen_set <= 1'b0;
@@ -1133,7 +1141,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Close a walked Feature with END
+  // Close a walked Feature
   always_ff @(posedge clk) begin
     if (core_reset) begin
       end_pending <= 1'b0;
@@ -1144,7 +1152,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Note the first chunk of a key
+  // Note a key's first chunk
   always_ff @(posedge clk) begin
     if (core_reset) begin
       key_first_pending <= 1'b0;
@@ -1161,7 +1169,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Register errors found one cycle late, in the order of their checks
+  // Register late errors in check order
   always_ff @(posedge clk) begin
     if (core_reset) begin
       defer_parse <= 1'b0;
@@ -1208,7 +1216,7 @@ module rp_tokenizer #(
   assign unpacked_value = op_go & ((op_header & unpacked_int) | (op_value & value_emit));
   assign value_cycle = (mode == MODE_WALK) & (run_active | run_chunk | unpacked_value);
 
-  // Add the counts one cycle late, off the walk's path
+  // Add counts a cycle late
   always_ff @(posedge clk) begin
     if (core_reset) begin
       matched_step <= 1'b0;
@@ -1239,7 +1247,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Count every cycle inside a packed run, stalls included
+  // Count run cycles
   always_ff @(posedge clk) begin
     if (core_reset | (mode != MODE_WALK)) begin
       run_active <= 1'b0;
@@ -1257,23 +1265,29 @@ module rp_tokenizer #(
   end
 
   // Build the summary
+  logic         beat_flag;
   logic         length_flag;
+  logic         framing_flag;
+  logic         walk_kept;
   logic [9:0]   record_flags;
   logic         record_dropped;
   logic [23:0]  reported_length;
   logic [127:0] summary;
 
-  // Report no payload check and no walk result when the extent is wrong
+  // Report BEAT alone, else the framing flags, else the walk's flag
+  assign beat_flag = frame_flags[3] | closed_bad[0];
   assign length_flag = frame_flags[2] | closed_length_error[0];
-  assign record_flags[1] = frame_flags[0];
-  assign record_flags[2] = frame_flags[1] & ~length_flag;
-  assign record_flags[3] = length_flag;
-  assign record_flags[4] = frame_flags[3] | closed_bad[0];
-  assign record_flags[5] = flag_varint & ~length_flag;
-  assign record_flags[6] = flag_depth & ~length_flag;
-  assign record_flags[7] = flag_overrun & ~length_flag;
-  assign record_flags[8] = flag_parse & ~length_flag;
-  assign record_flags[9] = flag_duplicate & ~length_flag;
+  assign framing_flag = frame_flags[0] | length_flag | frame_flags[1];
+  assign walk_kept = ~beat_flag & ~framing_flag;
+  assign record_flags[1] = frame_flags[0] & ~beat_flag;
+  assign record_flags[2] = frame_flags[1] & ~length_flag & ~beat_flag;
+  assign record_flags[3] = length_flag & ~beat_flag;
+  assign record_flags[4] = beat_flag;
+  assign record_flags[5] = flag_varint & walk_kept;
+  assign record_flags[6] = flag_depth & walk_kept;
+  assign record_flags[7] = flag_overrun & walk_kept;
+  assign record_flags[8] = flag_parse & walk_kept;
+  assign record_flags[9] = flag_duplicate & walk_kept;
   assign record_flags[0] = |record_flags[9:1];
   assign record_dropped = record_flags[0];
   assign reported_length = (payload_big | closed_short[0]) ? 24'd0 : payload_length;
@@ -1305,7 +1319,7 @@ module rp_tokenizer #(
   assign emit_key = op_run & (top_kind == KIND_KEY);
   assign token_now = end_issue | record_issue | (op_go & (emit_begin | emit_float | emit_varint));
 
-  // Build the token's operation, count and lane starts
+  // Build the token
   always_comb begin
     token_op = OP_BEGIN;
     token_count = 3'd0;
@@ -1348,7 +1362,7 @@ module rp_tokenizer #(
     end
   end
 
-  // Load the summary or the bytes at the cursor, zeroed past the limit
+  // Load the output word
   always_ff @(posedge clk) begin
     if (record_issue) begin
       out_data <= summary;
@@ -1357,7 +1371,8 @@ module rp_tokenizer #(
     end
   end
 
-  // The held result stays until the next key, which waits for the output register to empty
+  // Pass the held result
+  // It stays until the next key, which cannot start before the output register empties.
   assign tok_desc = match_desc_held;
   assign tok_index = match_index_held;
 

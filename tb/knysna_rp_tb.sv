@@ -75,6 +75,8 @@ module knysna_rp_tb;
   int errors;
   int lanes;
   real watchdog_ns;
+  real stream_start_ns;
+  real stream_end_ns;
 
   // Design under test
   knysna_rp dut (
@@ -104,7 +106,7 @@ module knysna_rp_tb;
     .scan_out(scan_out)
   );
 
-  // Stream and register agents
+  // Stream drivers, register host and checker
   rp_host_driver u_host (
     .reg_clk(reg_clk),
     .reg_rst_n(reg_rst_n),
@@ -163,7 +165,6 @@ module knysna_rp_tb;
   bit core_reset_seen;
   bit ready_rise_checked;
   longint beats_at_reset;
-  int reg_low_edges;
   bit checks_on;
 
   // Cycle fields of a summary word
@@ -185,7 +186,7 @@ module knysna_rp_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + u_host.errors + u_source.errors + u_sink.errors;
+    return errors + u_host.errors + u_sink.errors;
   endfunction
 
   // Read the run's options
@@ -244,7 +245,6 @@ module knysna_rp_tb;
     core_reset_seen = 0;
     ready_rise_checked = 1;
     beats_at_reset = 0;
-    reg_low_edges = 0;
     checks_on = 0;
   end
 
@@ -260,14 +260,6 @@ module knysna_rp_tb;
         ready_rise_checked = 0;
       end
       core_low_edges = 0;
-    end
-  end
-
-  always @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      reg_low_edges++;
-    end else begin
-      reg_low_edges = 0;
     end
   end
 
@@ -359,7 +351,7 @@ module knysna_rp_tb;
     end
   end
 
-  // Register access helpers
+  // Register access
   function automatic int pick_drop();
     return $urandom_range(3);
   endfunction
@@ -816,7 +808,9 @@ module knysna_rp_tb;
     u_source.clear_log();
     push_case_stream();
     $display("%t %s: streaming %0d beats", $realtime, test_name, beat_total);
+    stream_start_ns = $realtime;
     wait_streams(2 * longint'(beat_total + expect_total) + 20000);
+    stream_end_ns = $realtime;
     $display("%t %s: %0d feature words taken", $realtime, test_name, u_sink.words_taken);
     check_all_counters();
   endtask
@@ -870,6 +864,8 @@ module knysna_rp_tb;
     end
     $display("FIGURE float_list_bytes_per_cycle %0.3f", 16.0 * least_cycles / value_sum);
     $display("FIGURE float_bytes_per_cycle %0.3f", real'(float_bytes) / span);
+    $display("FIGURE stream_start_ns %0.1f", stream_start_ns);
+    $display("FIGURE stream_end_ns %0.1f", stream_end_ns);
     $display("%t %s: %0d float bytes in %0d cycles from the first to the last beat", $realtime, test_name,
              float_bytes, span);
   endtask
@@ -917,7 +913,7 @@ module knysna_rp_tb;
     end
   endtask
 
-  // Shared steps, run by one process so that each is built once
+  // Common steps, run by one process so that each is built once
   localparam int SERVICE_REGISTER_LIST = 0;
   localparam int SERVICE_WAIT_STREAMS = 1;
   localparam int SERVICE_COUNTERS = 2;

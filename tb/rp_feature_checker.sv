@@ -27,12 +27,9 @@ module rp_feature_checker (
   longint words_taken;
   longint records_taken;
   longint dropped_taken;
-  longint aborted_taken;
-  longint last_fire_cycle;
   int next_record;
   entry_t expect_queue[$];
   logic [127:0] summary_log[$];
-  longint summary_cycles[$];
 
   initial begin
     drive_ns = 0.1;
@@ -48,8 +45,6 @@ module rp_feature_checker (
     words_taken = 0;
     records_taken = 0;
     dropped_taken = 0;
-    aborted_taken = 0;
-    last_fire_cycle = 0;
     next_record = 0;
     feat_ready = 0;
   end
@@ -115,13 +110,9 @@ module rp_feature_checker (
     if (fire) begin
       wanted = expect_queue.pop_front();
       words_taken++;
-      last_fire_cycle = cycle;
       if (wanted[128]) begin
         summary_log.push_back(presented_word[127:0]);
-        summary_cycles.push_back(cycle);
-        if (presented_word[10]) begin
-          aborted_taken++;
-        end else begin
+        if (!presented_word[10]) begin
           records_taken++;
           if (presented_word[0]) begin
             dropped_taken++;

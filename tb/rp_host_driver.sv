@@ -15,7 +15,7 @@ module rp_host_driver (
   // Drive half a nanosecond after each reg_clk edge and check a quarter after it.
   localparam real DRIVE_NS = 0.5;
   localparam real CHECK_NS = 0.25;
-  localparam int ACK_TIMEOUT = 4000;
+  localparam int ACK_TIMEOUT = 1000;
 
   int errors;
   bit check_enable;
@@ -23,11 +23,7 @@ module rp_host_driver (
   bit transfer_write;
   bit previous_ack;
   int low_edges;
-  longint acks;
   longint edges;
-  longint raise_edge;
-  longint ack_edge;
-  bit hold_fields;
   bit raise_now;
   bit request_pending = 0;
   bit request_done = 0;
@@ -46,11 +42,7 @@ module rp_host_driver (
     transfer_write = 0;
     previous_ack = 0;
     low_edges = 0;
-    acks = 0;
     edges = 0;
-    raise_edge = 0;
-    ack_edge = 0;
-    hold_fields = 0;
     raise_now = 0;
     request_pending = 0;
     request_done = 0;
@@ -83,11 +75,9 @@ module rp_host_driver (
 
   // Put random values on the idle request fields
   task automatic scramble();
-    if (!hold_fields) begin
-      reg_write = 1'($urandom);
-      reg_addr = 12'($urandom);
-      reg_wdata = $urandom;
-    end
+    reg_write = 1'($urandom);
+    reg_addr = 12'($urandom);
+    reg_wdata = $urandom;
   endtask
 
   // Run the requested transfer; answered is 0 when reg_rst_n ended it
@@ -111,7 +101,6 @@ module rp_host_driver (
     transfer_write = write;
     reg_req = 1;
     outstanding = 1;
-    raise_edge = edges;
     waited = 0;
 
     // Wait for the acknowledge or abandon on a port reset
@@ -128,7 +117,6 @@ module rp_host_driver (
         err = reg_err;
         answered = 1;
         outstanding = 0;
-        ack_edge = edges;
         break;
       end
       waited++;
@@ -181,7 +169,6 @@ module rp_host_driver (
     transfer_write = write;
     reg_req = 1;
     outstanding = 1;
-    raise_edge = edges;
   endtask
 
   // Wait for the acknowledge of a request raised by raise_in_reset
@@ -199,7 +186,6 @@ module rp_host_driver (
         err = reg_err;
         answered = 1;
         outstanding = 0;
-        ack_edge = edges;
         break;
       end
       waited++;
@@ -215,12 +201,6 @@ module rp_host_driver (
       step();
     end
     reg_req = 0;
-  endtask
-
-  // Drop the request at once
-  task automatic abandon();
-    reg_req = 0;
-    outstanding = 0;
   endtask
 
   // Check the port in every reg_clk cycle
@@ -239,9 +219,6 @@ module rp_host_driver (
       if (reg_ack && (transfer_write || reg_err) && reg_rdata != 32'h0) begin
         error($sformatf("reg_rdata 0x%08h not zero on a %s", reg_rdata, reg_err ? "reg_err" : "write"));
       end
-    end
-    if (reg_ack) begin
-      acks++;
     end
     previous_ack = reg_ack;
   end

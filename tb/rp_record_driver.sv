@@ -14,9 +14,7 @@ module rp_record_driver (
   typedef logic [151:0] beat_t;
 
   real drive_ns;
-  int errors;
   int gap_percent;
-  bit pause;
   bit fire;
   longint cycle;
   longint beats_taken;
@@ -24,13 +22,10 @@ module rp_record_driver (
   longint last_taken_cycle;
   beat_t beat_queue[$];
   longint start_cycles[$];
-  longint end_cycles[$];
 
   initial begin
     drive_ns = 0.1;
-    errors = 0;
     gap_percent = 0;
-    pause = 0;
     fire = 0;
     cycle = 0;
     beats_taken = 0;
@@ -42,11 +37,6 @@ module rp_record_driver (
     rec_end = 0;
     rec_byte_en = 0;
   end
-
-  task automatic error(input string text);
-    errors++;
-    $display("ERROR %t records: %s", $realtime, text);
-  endtask
 
   // Queue one beat
   task automatic push(input beat_t beat);
@@ -68,7 +58,6 @@ module rp_record_driver (
   // Forget the taken-beat history
   task automatic clear_log();
     start_cycles.delete();
-    end_cycles.delete();
     beats_taken = 0;
     first_taken_cycle = -1;
     last_taken_cycle = -1;
@@ -107,15 +96,12 @@ module rp_record_driver (
       if (beat[147]) begin
         start_cycles.push_back(cycle);
       end
-      if (beat[146]) begin
-        end_cycles.push_back(cycle);
-      end
     end
 
     // Hold an offered beat, else offer the next one or idle
     if (rec_valid && !fire) begin
       rec_valid = 1;
-    end else if (beat_queue.size() != 0 && !pause && $urandom_range(99) >= gap_percent) begin
+    end else if (beat_queue.size() != 0 && $urandom_range(99) >= gap_percent) begin
       beat = beat_queue[0];
       rec_valid = 1;
       rec_data = beat[127:0];

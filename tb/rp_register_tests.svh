@@ -19,6 +19,16 @@
     end
   endtask
 
+  // Find a hash table entry that the loaded schema does not use
+  function automatic int free_hash_entry(input int first);
+    for (int entry = first; entry < first + 256; entry++) begin
+      if (!schema_value.exists(REG_HASH + 2 * (entry % 256))) begin
+        return entry % 256;
+      end
+    end
+    return first;
+  endfunction
+
   // Read back part of the loaded schema
   task automatic check_schema_kept(input int reads);
     int addresses[$];
@@ -97,6 +107,73 @@
         error($sformatf("drop delay %0d: CONTROL read 0x%08h", drop_delay, rdata));
       end
     end
+  endtask
+
+  // Clear VALID in one descriptor and expect its record's key to go unmatched
+  task automatic invalid_descriptor_check();
+    int record;
+    int offset;
+    int entry;
+    logic [127:0] summary;
+    logic [63:0] descriptor;
+    record = -1;
+    offset = -1;
+    entry = -1;
+
+    // Find a kept record that writes one slot, and the slot's count word
+    for (int candidate = 0; candidate < library_size && record < 0; candidate++) begin
+      summary = expect_mem[record_summary_word[candidate]][127:0];
+      if (!summary[FLAG_DROPPED] && summary[71:63] == 9'd1 && record_summary_word[candidate] > record_first_word[candidate]) begin
+        record = candidate;
+      end
+    end
+    if (record < 0) begin
+      error("no record with one matched feature");
+      return;
+    end
+    for (int word = record_first_word[record]; word < record_summary_word[record] && offset < 0; word++) begin
+      if (expect_mem[word][127:0] != '0) begin
+        offset = word - record_first_word[record];
+      end
+    end
+
+    // Find its descriptor among the loaded ones
+    for (int index = 0; index < 256 && entry < 0; index++) begin
+      if (schema_value.exists(REG_DESC + 2 * index) && schema_value[REG_DESC + 2 * index][0]
+          && int'(schema_value[REG_DESC + 2 * index][11:2]) == offset) begin
+        entry = index;
+      end
+    end
+    if (entry < 0) begin
+      error($sformatf("no valid descriptor with offset %0d", offset));
+      return;
+    end
+    $display("%t regs: record %0d with descriptor %0d not valid", $realtime, record, entry);
+    descriptor = {schema_value[REG_DESC + 2 * entry + 1], schema_value[REG_DESC + 2 * entry]};
+
+    // Send the record with VALID cleared; only its summary comes, with the key unmatched
+    write_reg(REG_CONTROL, 0);
+    wait_idle();
+    table_write(REG_DESC, entry, descriptor & ~64'h1);
+    write_reg(REG_CONTROL, 1);
+    for (int beat = record_first_beat[record]; beat <= record_last_beat[record]; beat++) begin
+      u_source.push(beat_mem[beat]);
+    end
+    summary = expect_mem[record_summary_word[record]][127:0];
+    summary[62:52] = 11'd0;
+    summary[71:63] = summary[71:63] - 9'd1;
+    summary[80:72] = summary[80:72] + 9'd1;
+    summary[11] = 1'b0;
+    u_sink.push(1, summary, 1);
+    wait_streams(20000);
+
+    // Restore the descriptor and send the record again
+    write_reg(REG_CONTROL, 0);
+    wait_idle();
+    table_write(REG_DESC, entry, descriptor);
+    write_reg(REG_CONTROL, 1);
+    push_record(record);
+    wait_streams(20000);
   endtask
 
   // Register map, access rules, handshake and counters
@@ -317,6 +394,9 @@
       write_reg(REG_CONTROL, 1);
       wait_streams(20000);
     end
+
+    // Skip a feature whose descriptor is not valid
+    invalid_descriptor_check();
 
     // Hold records in the ingress while disabled
     $display("%t regs: ingress while disabled", $realtime);

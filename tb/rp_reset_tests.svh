@@ -209,7 +209,7 @@
     int entry;
 
     // Measure a table read in clk cycles
-    entry = 37;
+    entry = free_hash_entry(37);
     expected = $urandom;
     table_write(REG_HASH, entry, {$urandom, expected});
     start = clk_edges;
@@ -251,7 +251,7 @@
     int entry;
 
     // Measure a table write in clk cycles
-    entry = 41;
+    entry = free_hash_entry(41);
     old_value = {$urandom, $urandom};
     start = clk_edges;
     table_write(REG_HASH, entry, old_value);
@@ -356,6 +356,7 @@
     bit answered;
     bit done;
     int addr;
+    int entry;
     run_register_list(1);
     out_words = 0;
     for (int line = 0; line < REG_DEPTH && reg_mem[line][47:44] != 0; line++) begin
@@ -423,15 +424,16 @@
     // Reset the port in every cycle of a table write
     write_reg(REG_CONTROL, 0);
     wait_idle();
+    entry = free_hash_entry(3);
     old_value = {$urandom, $urandom};
-    table_write(REG_HASH, 3, old_value);
+    table_write(REG_HASH, entry, old_value);
     for (int position = 0; position < 24; position++) begin
       new_value = {$urandom, $urandom};
       fork
         begin
-          u_host.transfer(1, REG_HASH + 12'd6, new_value[31:0], 0, rdata, err, answered);
+          u_host.transfer(1, REG_HASH + 12'(2 * entry), new_value[31:0], 0, rdata, err, answered);
           if (answered) begin
-            u_host.transfer(1, REG_HASH + 12'd7, new_value[63:32], 0, rdata, err, answered);
+            u_host.transfer(1, REG_HASH + 12'(2 * entry + 1), new_value[63:32], 0, rdata, err, answered);
           end
         end
         begin
@@ -440,13 +442,13 @@
           front_reset_pulse(4);
         end
       join
-      table_read(REG_HASH, 3, stored);
+      table_read(REG_HASH, entry, stored);
       if (stored != old_value && stored != new_value) begin
         error($sformatf("port reset in write cycle %0d: entry %h, neither old %h nor new %h", position, stored,
                         old_value, new_value));
       end
       old_value = {$urandom, $urandom};
-      table_write(REG_HASH, 3, old_value);
+      table_write(REG_HASH, entry, old_value);
     end
     check_schema_kept(8);
   endtask

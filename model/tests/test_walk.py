@@ -249,14 +249,13 @@ class FramingTest(unittest.TestCase):
         self.assertEqual(km.parse_record(record + b"\0", self.tables).flags, km.FLAG_DROPPED | km.FLAG_LENGTH)
         self.assertEqual(km.parse_record(record, self.tables).flags, 0)
 
-    # A record that runs long still has its payload CRC checked
+    # A record that runs long reports LENGTH without its payload CRC
     def test_long_record_payload_crc(self):
         payload = km.example(km.features([km.entry(b"a", km.feature(km.LIST_FLOAT, km.float_list([1])))]))
         record = km.frame(payload) + bytes(3)
         self.assertEqual(km.parse_record(record, self.tables).flags, km.FLAG_DROPPED | km.FLAG_LENGTH)
         record = km.frame(payload, payload_crc=0) + bytes(3)
-        expected = km.FLAG_DROPPED | km.FLAG_LENGTH | km.FLAG_PAYLOAD_CRC
-        self.assertEqual(km.parse_record(record, self.tables).flags, expected)
+        self.assertEqual(km.parse_record(record, self.tables).flags, km.FLAG_DROPPED | km.FLAG_LENGTH)
 
 
 class PrecedenceTest(unittest.TestCase):
