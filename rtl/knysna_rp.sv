@@ -1,7 +1,7 @@
 // Knysna-RP record parser
 
 module knysna_rp #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

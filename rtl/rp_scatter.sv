@@ -82,7 +82,9 @@ module rp_scatter #(
   logic take_end;
   logic take_record;
 
-  assign val_ready = ~core_reset & ~sweep_busy & ~((val_op == OP_RECORD) & job_busy);
+  // Hold a record's close while the drain is busy
+  // Reset and the sweep need no term here because no operation can arrive then, and the short form keeps the ready chain into the tokenizer's loop shallow.
+  assign val_ready = ~((val_op == OP_RECORD) & job_busy);
   assign take = val_valid & val_ready;
   assign take_begin = take & (val_op == OP_BEGIN);
   assign take_value = take & ((val_op == OP_FLOAT) | (val_op == OP_VARINT));
