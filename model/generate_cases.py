@@ -405,6 +405,30 @@ def errors_case():
     case.add(with_features(km.entry(b"gamma", km.feature(km.LIST_INT64, crossing))), intended=dropped | km.FLAG_VARINT)
     good()
 
+    # Start a field header at lane 15, so the bytes after its first arrive with the next beat
+    def at_last_lane(header, rest):
+        for pad in range(16):
+            prefix = km.length_field(15, bytes(pad)) if pad else b""
+            if (12 + len(prefix)) % 16 == 15:
+                return prefix + header + rest
+        raise SystemExit("errors: no padding fits")
+
+    # Check a length of ten continuing bytes behind a tag at lane 15
+    overlong_tail = km.tag(9, km.WIRE_LENGTH) + b"\xff" * 10 + b"\x01"
+    case.add(at_last_lane(overlong_tail, km.example(km.features([alpha_entry()]))), intended=dropped | km.FLAG_VARINT)
+    good()
+
+    # Spread a tag over four bytes from lane 15, first as field 1 padded with zero bytes
+    features_body = km.features([alpha_entry(), beta_entry()])
+    wide_tag = bytes([0x8A, 0x80, 0x80, 0x00])
+    case.add(at_last_lane(wide_tag, km.varint(len(features_body)) + features_body), intended=0)
+    good()
+
+    # Set the fourth byte, which makes field 262145, an unknown field
+    high_tag = bytes([0x8A, 0x80, 0x80, 0x01])
+    case.add(at_last_lane(high_tag, km.varint(len(features_body)) + features_body), intended=0)
+    good()
+
     # Combine errors, BEAT alone first, then framing flags over a walk error
     bad_walk = with_features(alpha_entry(), km.entry(b"gamma", km.feature(km.LIST_INT64, overlong)))
     both_crcs = {"header_crc": mask_wrong(bad_walk, header=True), "payload_crc": mask_wrong(bad_walk)}
@@ -433,6 +457,15 @@ def errors_case():
     case.add(km.tag(1, km.WIRE_LENGTH) + km.varint(1 << 24) + bytes(20), intended=dropped | km.FLAG_OVERRUN)
     good()
     case.add(km.tag(1, km.WIRE_LENGTH) + km.varint((1 << 24) - 1) + bytes(20), intended=dropped | km.FLAG_OVERRUN)
+    good()
+
+    # Fill an entry with a value field that starts 2^18 + 32 bytes before the entry's end.
+    # The end check then borrows from bit 18 of the entry's remaining length.
+    value_length = (1 << 18) + 28
+    big_value = km.tag(2, km.WIRE_LENGTH) + km.varint(value_length) + bytes(value_length)
+    assert len(big_value) == (1 << 18) + 32
+    big_entry = km.length_field(1, b"padding/large_blob") + big_value
+    case.add(with_features(big_entry, beta_entry(2)), intended=0)
     good()
 
     # Parse errors, one form each
@@ -464,6 +497,11 @@ def errors_case():
     good()
     ragged = km.feature(km.LIST_FLOAT, km.length_field(1, bytes(10)))
     case.add(with_features(km.entry(b"alpha", ragged)), intended=dropped | km.FLAG_PARSE)
+    good()
+
+    # Overrun the list with a ragged run, which gives PARSE alone
+    ragged_overrun = km.feature(km.LIST_FLOAT, km.tag(1, km.WIRE_LENGTH) + km.varint(18) + bytes(6))
+    case.add(with_features(km.entry(b"alpha", ragged_overrun)), intended=dropped | km.FLAG_PARSE)
     good()
 
     # Leave DEPTH out, because a schema-directed walk stops at six levels

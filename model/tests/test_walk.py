@@ -210,6 +210,21 @@ class ErrorTest(unittest.TestCase):
         features_body = km.tag(1, 2) + km.varint(len(body) + 1) + body
         self.assertEqual(self.error_of(km.example(features_body)), km.FLAG_OVERRUN)
 
+    # A value field that ends exactly at its entry's end fits
+    def test_value_fills_large_entry(self):
+        length = (1 << 18) + 28
+        big_entry = km.length_field(1, b"zz") + km.tag(2, 2) + km.varint(length) + bytes(length)
+        result = walk(km.example(km.features([big_entry])), self.tables)
+        self.assertEqual((result.error, result.unmatched), (0, 1))
+
+    # A tag padded with zero continuation bytes keeps its field number
+    def test_wide_tag(self):
+        body = km.features([km.entry(b"a", km.feature(km.LIST_FLOAT, km.float_list([7])))])
+        result = walk(bytes([0x8A, 0x80, 0x80, 0x00]) + km.varint(len(body)) + body, self.tables)
+        self.assertEqual((result.error, result.matched), (0, 1))
+        result = walk(bytes([0x8A, 0x80, 0x80, 0x01]) + km.varint(len(body)) + body, self.tables)
+        self.assertEqual((result.error, result.matched), (0, 0))
+
 
 class FramingTest(unittest.TestCase):
     def setUp(self):
