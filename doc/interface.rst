@@ -18,7 +18,7 @@ Ports
 =====
 
 The top module is ``knysna_rp`` with one parameter, ``LANES`` (number of
-varint decoder lanes, 4 in this design). You can read ``LANES`` from the ID
+varint decoder lanes, 2 in this design). You can read ``LANES`` from the ID
 register.
 
 .. list-table::
@@ -659,7 +659,7 @@ Register map
      - ID
      - RO
      -
-     - {16'h4B52, 8'h01, 8'(``LANES``)}, 0x4B520104 with four lanes
+     - {16'h4B52, 8'h01, 8'(``LANES``)}, 0x4B520102 with two lanes
    * - 0x006
      - UNMATCHED_COUNT
      - reserved
@@ -880,8 +880,8 @@ Inside a packed float list the parser takes 16 bytes a cycle at any byte
 offset, so a run of *n* bytes takes exactly ceil(*n* / 16) value cycles.
 Inside a packed int64 list it takes, each cycle, as many whole varints as fit
 in 16 bytes, up to ``LANES``. Values of *L* bytes each therefore give
-min(``LANES``, floor(16 / *L*)) values a cycle, which is 4 for values of up to
-4 bytes, 2 for 6-byte values and 1 for 10-byte values. Sustained int64 output
+min(``LANES``, floor(16 / *L*)) values a cycle. With two lanes that is 2 for
+values of up to 8 bytes and 1 for 10-byte values. Sustained int64 output
 is bounded by the feature stream at two values a cycle, because each image
 word carries two.
 

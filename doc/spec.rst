@@ -92,7 +92,10 @@ start of a feature's values until the matcher's result is known.
 
 ``LANES`` is 4 in the plan, and 2 to 6 are allowed. It moves the size more than
 any other choice, so it is set at the first synthesis to bring the placed
-count nearest 50,000 cells.
+count nearest 50,000 cells. The first full synthesis at four lanes gave 71,903
+cells and its placement 73,387 cells (7,711 of them taps) before the clock tree
+and hold repair, so every lane count lies above the estimate and ``LANES`` is
+2, the count nearest it. The run record in runs/ gives the figures by unit.
 
 
 Clocks, modes and resets

@@ -33,6 +33,16 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# scan ports in the functional mode
+# The specification budgets the scan ports only in shift. In func they carry
+# no data (scan_en is held low), so they are timed within the core cycle with
+# a nominal 0.1 ns outside delay, which is what this entry states.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # scan is stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,152 @@
+# Knysna-RP placement
+
+source [file join [file dirname [info script]] platform.tcl]
+set start_time [clock seconds]
+load_design $flow_dir/pdn.odb
+
+# Read the functional constraints, refusing names that match nothing
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_log [utl::teeStringEnd]
+if {[regexp {not found|no valid objects} $sdc_log]} {
+  error "place: a constraint in $::env(SDC_FILE) matches nothing"
+}
+
+# Leave the scan enable free while placing and repairing
+# Under case analysis the port would get no buffer and its ten thousand loads
+# would keep a slew of hundreds of nanoseconds, and shift paths would go unrepaired.
+unset_case_analysis [get_ports scan_en]
+
+# Place globally, timing driven
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+write_db $flow_dir/global.odb
+puts "place: global placement done after [expr {[clock seconds] - $start_time}] s"
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer the ports, then repair slew, capacitance and fanout
+buffer_ports
+estimate_parasitics -placement
+repair_design
+puts "place: design repair done after [expr {[clock seconds] - $start_time}] s"
+
+# Remove the partial blockages once global placement has used them
+# The detailed placer treats a partial blockage as a full one and would empty
+# the inner corner, so the density limit serves global placement only.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supplies of cells added since the grid was built
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set place_seconds [expr {[clock seconds] - $start_time}]
+
+write_db $flow_dir/place.odb
+write_def $flow_dir/place.def
+puts "place: wrote $flow_dir/place.odb after $place_seconds s"
+
+# Report timing at the slow corner, by clock, in functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report $flow_dir/reports/place_timing.txt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 1 -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1
+report_wns -digits 1
+
+# Fail on an endpoint that no constraint reaches
+set check_file $flow_dir/reports/place_check_setup.txt
+check_setup -verbose -unconstrained_endpoints > $check_file
+set handle [open $check_file]
+set unconstrained [read $handle]
+close $handle
+if {[regexp {unconstrained} $unconstrained]} {
+  puts -nonewline $unconstrained
+  error "place: unconstrained endpoints, listed in $check_file"
+}
+
+# Count cells by kind and by threshold voltage
+set kinds {hold 0 scan 0 clock 0 repair 0 logic 0 tap 0 macro 0}
+set flavors {L 0 R 0 SL 0}
+set cell_area 0.0
+set macro_area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  set name [$inst getName]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    dict incr kinds macro
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* $master_name]} {
+    dict incr kinds tap
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> flavor]} {
+    dict incr flavors $flavor
+  }
+  if {[string match hold* $name]} {
+    dict incr kinds hold
+  } elseif {[regexp {^(SDF|DLL)} $master_name]} {
+    dict incr kinds scan
+  } elseif {[string match ICG* $master_name] || [string match clkbuf* $name]} {
+    dict incr kinds clock
+  } elseif {[regexp {^(place|split|wire|max_length|max_cap|input|output|rebuffer|load_slew|fanout)} $name]} {
+    dict incr kinds repair
+  } else {
+    dict incr kinds logic
+  }
+}
+set placed [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds tap] - [dict get $kinds macro]}]
+set logic_cells [tcl::mathop::+ {*}[dict values $flavors]]
+
+# Measure the L core as the core less the notch's blockage
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0.0 && [$box xMax] >= [$core xMax] && [$box yMax] >= [$core yMax]} {
+    set notch_x [expr {min([$core xMax], [$box xMax]) - max([$core xMin], [$box xMin])}]
+    set notch_y [expr {min([$core yMax], [$box yMax]) - max([$core yMin], [$box yMin])}]
+    set core_area [expr {$core_area - double($notch_x) * $notch_y}]
+  }
+}
+set core_area [expr {$core_area / ($dbu * $dbu)}]
+
+set handle [open $flow_dir/reports/place_summary.txt w]
+foreach channel [list stdout $handle] {
+  puts $channel "placed cells $placed (taps [dict get $kinds tap], macros [dict get $kinds macro])"
+  foreach kind {logic scan clock repair hold} {
+    puts $channel [format "  %-6s %6d" $kind [dict get $kinds $kind]]
+  }
+  foreach flavor {L R SL} {
+    puts $channel [format "  %-6s %6d  %5.1f%%" ${flavor}VT [dict get $flavors $flavor] \
+      [expr {100.0 * [dict get $flavors $flavor] / max(1, $logic_cells)}]]
+  }
+  puts $channel [format "L core %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $channel [format "worst setup slack %.1f ps, total negative slack %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $channel "placement runtime $place_seconds s with $::env(THREADS) threads"
+}
+close $handle
