@@ -173,7 +173,19 @@ module rp_ingress (
     end
   end
 
-  assign rec_ready = room & ~core_reset & ~sweep_busy;
+  // Hold a local copy of the sweep flag
+  // The scatter writer sits across the die from the record pins, so its flag is registered here to keep rec_ready a short path from flops.
+  logic sweep_hold;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sweep_hold <= 1'b1;
+    end else begin
+      sweep_hold <= sweep_busy;
+    end
+  end
+
+  assign rec_ready = room & ~core_reset & ~sweep_hold;
 
   // Issue a read while the skid has a free place
   assign in_flight = {2'd0, read_pending} + {2'd0, data_pending};

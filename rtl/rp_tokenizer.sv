@@ -152,6 +152,25 @@ module rp_tokenizer #(
     end
   endfunction
 
+  // Read a length varint
+  function automatic logic [24:0] length_read(input logic [79:0] bytes);
+    logic [9:0] keep;
+    logic       big;
+    keep[0] = 1'b1;
+    for (int i = 1; i < 10; i++) begin
+      keep[i] = keep[i - 1] & bytes[8 * i - 1];
+    end
+    big = keep[3] & (|bytes[30:27]);
+    for (int i = 4; i < 10; i++) begin
+      big = big | (keep[i] & (|bytes[8 * i +: 7]));
+    end
+    length_read = {big,
+                   bytes[26:24] & {3{keep[3]}},
+                   bytes[22:16] & {7{keep[2]}},
+                   bytes[14:8] & {7{keep[1]}},
+                   bytes[6:0]};
+  endfunction
+
   // Compare 24 bits as a tree
   function automatic logic greater(input logic [23:0] left, input logic [23:0] right);
     logic [31:0] above;
@@ -200,6 +219,9 @@ module rp_tokenizer #(
   logic [1:0][15:0]       position_length_bad;
   logic [1:0][15:0]       position_high_zero;
   logic [1:0][15:0][4:0]  position_group_end;
+  logic [1:0][15:0][4:0]  position_last_end;
+  logic [1:0][15:0][23:0] position_length;
+  logic [1:0][15:0]       position_length_big;
 
   // Record being taken
   logic                   input_open;
@@ -220,7 +242,10 @@ module rp_tokenizer #(
   // Walk state
   logic [1:0]             mode;
   logic [4:0]             cursor;
+  logic [4:0]             cursor_data;
+  logic [4:0]             cursor_terminator;
   logic [31:0]            cursor_select;
+  logic [31:0]            cursor_select_length;
   logic [7:0]             level_valid;
   logic [7:0][23:0]       level_remaining;
   logic [7:0][3:0]        level_kind;
@@ -248,6 +273,15 @@ module rp_tokenizer #(
   logic                   defer_duplicate;
   logic                   defer_varint;
   logic                   defer_any;
+
+  // Push checks finished a cycle late
+  logic                   check_push;
+  logic                   check_duplicate;
+  logic                   check_deep;
+  logic                   check_big;
+  logic [23:0]            check_length;
+  logic [23:0]            check_parent;
+  logic                   check_overrun;
 
   // Record results
   logic                   flag_varint;
@@ -399,6 +433,7 @@ module rp_tokenizer #(
 
   // Decode the newest slot
   logic [1:0]        tail_slot;
+  logic [15:0]       tail_terminators;
   logic [31:0]       decode_terminators;
   logic [19:1]       decode_zero;
   logic [20:0][3:0]  scan_length;
@@ -408,13 +443,20 @@ module rp_tokenizer #(
   logic [15:0]       new_length_bad;
   logic [15:0]       new_high_zero;
   logic [15:0][4:0]  new_group_end;
+  logic [15:0][4:0]  new_last_end;
   logic [15:0][3:0]  group_target;
   logic [15:0][15:0] group_hit;
+  logic [255:0]      decode_bytes;
+  logic [20:0][24:0] length_at;
+  logic [15:0][23:0] new_length;
+  logic [15:0]       new_length_big;
 
   // Pair it with the incoming beat
+  // The tail's terminators come from a register loaded with each beat, as the slot
+  // select would slow the varint decode. The newest beat is always the tail.
   assign tail_slot = window_count - 2'd1;
   for (genvar i = 0; i < 16; i++) begin : g_terminator
-    assign decode_terminators[i] = ~window_data[tail_slot][8 * i + 7];
+    assign decode_terminators[i] = tail_terminators[i];
     assign decode_terminators[i + 16] = ~beat_data[8 * i + 7];
   end
 
@@ -453,6 +495,27 @@ module rp_tokenizer #(
                             & ((scan_length[p] <= 4'd4) | decode_zero[p + 4]);
   end
 
+  // Read the length behind each tag
+  // The length is decoded here so that a push reads it from a register at the cursor.
+  assign decode_bytes = {beat_data, window_data[tail_slot]};
+
+  for (genvar q = 0; q < 21; q++) begin : g_length_at
+    assign length_at[q] = length_read(decode_bytes[8 * q +: 80]);
+  end
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      new_length[p] = 24'd0;
+      new_length_big[p] = 1'b0;
+      for (int k = 1; k < 6; k++) begin
+        if (scan_length[p] == 4'(k)) begin
+          new_length[p] = length_at[p + k][23:0];
+          new_length_big[p] = length_at[p + k][24];
+        end
+      end
+    end
+  end
+
   // Find where LANES varints end
   assign scan_count = prefix_count(decode_terminators);
 
@@ -462,6 +525,7 @@ module rp_tokenizer #(
       assign group_hit[p][j] = (scan_count[p + j + 1] == group_target[p]);
     end
     assign new_group_end[p] = run_edge(group_hit[p]);
+    assign new_last_end[p] = last_end(decode_terminators[p +: 16]);
   end
 
   // Read the stack top
@@ -482,6 +546,9 @@ module rp_tokenizer #(
   logic         select_length_bad;
   logic         select_high_zero;
   logic [4:0]   select_group_end;
+  logic [4:0]   select_last_end;
+  logic [23:0]  select_length;
+  logic         select_length_big;
   logic [7:0]   tag_byte;
 
   // Find the innermost level
@@ -518,13 +585,17 @@ module rp_tokenizer #(
   end
 
   // Select the decode at the cursor
-  // The one-hot cursor copy keeps the select's fanout off the binary cursor.
+  // The one-hot cursor copies keep the select's fanout off the binary cursor, and
+  // the length has a copy of its own.
   always_comb begin
     select_varint = 4'd0;
     select_header = 4'd0;
     select_length_bad = 1'b0;
     select_high_zero = 1'b0;
     select_group_end = 5'd0;
+    select_last_end = 5'd0;
+    select_length = 24'd0;
+    select_length_big = 1'b0;
     tag_byte = 8'd0;
     for (int p = 0; p < 32; p++) begin
       select_varint = select_varint | ({4{cursor_select[p]}} & position_varint[p / 16][p % 16]);
@@ -532,6 +603,9 @@ module rp_tokenizer #(
       select_length_bad = select_length_bad | (cursor_select[p] & position_length_bad[p / 16][p % 16]);
       select_high_zero = select_high_zero | (cursor_select[p] & position_high_zero[p / 16][p % 16]);
       select_group_end = select_group_end | ({5{cursor_select[p]}} & position_group_end[p / 16][p % 16]);
+      select_last_end = select_last_end | ({5{cursor_select[p]}} & position_last_end[p / 16][p % 16]);
+      select_length = select_length | ({24{cursor_select_length[p]}} & position_length[p / 16][p % 16]);
+      select_length_big = select_length_big | (cursor_select_length[p] & position_length_big[p / 16][p % 16]);
       tag_byte = tag_byte | ({8{cursor_select[p]}} & window_data[p / 16][8 * (p % 16) +: 8]);
     end
   end
@@ -546,16 +620,35 @@ module rp_tokenizer #(
   logic [127:0] byte_mask;
 
   // Shift by the largest step first, so the low cursor bits drive the narrowest stages.
-  assign align_slot = cursor[4] ? {window_data[2][119:0], window_data[1]} : {window_data[1][119:0], window_data[0]};
-  assign align_eight = cursor[3] ? align_slot[247:64] : align_slot[183:0];
-  assign align_four = cursor[2] ? align_eight[183:32] : align_eight[151:0];
-  assign align_two = cursor[1] ? align_four[151:16] : align_four[135:0];
-  assign aligned = cursor[0] ? align_two[135:8] : align_two[127:0];
+  // The data shifter has its own cursor copy, as its fanout would slow the walk.
+  assign align_slot = cursor_data[4] ? {window_data[2][119:0], window_data[1]} : {window_data[1][119:0], window_data[0]};
+  assign align_eight = cursor_data[3] ? align_slot[247:64] : align_slot[183:0];
+  assign align_four = cursor_data[2] ? align_eight[183:32] : align_eight[151:0];
+  assign align_two = cursor_data[1] ? align_four[151:16] : align_four[135:0];
+  assign aligned = cursor_data[0] ? align_two[135:8] : align_two[127:0];
 
-  for (genvar j = 0; j < 16; j++) begin : g_aligned
-    assign aligned_terminators[j] = ~aligned[8 * j + 7];
+  for (genvar j = 0; j < 16; j++) begin : g_byte_mask
     assign byte_mask[8 * j +: 8] = {8{limit_mask[j]}};
   end
+
+  // Align the terminators apart from the data
+  logic [2:0][15:0] window_terminators;
+  logic [30:0]      terminator_slot;
+  logic [22:0]      terminator_eight;
+  logic [18:0]      terminator_four;
+  logic [16:0]      terminator_two;
+
+  for (genvar k = 0; k < 3; k++) begin : g_window_terminator
+    for (genvar j = 0; j < 16; j++) begin : g_byte
+      assign window_terminators[k][j] = ~window_data[k][8 * j + 7];
+    end
+  end
+
+  assign terminator_slot = cursor_terminator[4] ? {window_terminators[2][14:0], window_terminators[1]} : {window_terminators[1][14:0], window_terminators[0]};
+  assign terminator_eight = cursor_terminator[3] ? terminator_slot[30:8] : terminator_slot[22:0];
+  assign terminator_four = cursor_terminator[2] ? terminator_eight[22:4] : terminator_eight[18:0];
+  assign terminator_two = cursor_terminator[1] ? terminator_four[18:2] : terminator_four[16:0];
+  assign aligned_terminators = cursor_terminator[0] ? terminator_two[16:1] : terminator_two[15:0];
 
   // Decode the tag and length
   logic [2:0]   wire_type;
@@ -569,15 +662,10 @@ module rp_tokenizer #(
   logic         wire_length;
   logic         wire_fixed32;
   logic         wire_bad;
-  logic [183:0] length_window;
-  logic [79:0]  length_bytes;
-  logic [8:0]   length_continuation;
-  logic [9:0]   length_keep;
   logic [23:0]  length_value;
   logic         length_big;
   logic [5:0]   parent_low;
   logic [23:0]  parent_after;
-  logic         length_overrun;
 
   // Classify the tag byte
   assign wire_type = tag_byte[2:0];
@@ -592,35 +680,13 @@ module rp_tokenizer #(
   assign wire_fixed32 = (wire_type == 3'd5);
   assign wire_bad = ~wire_varint & ~wire_fixed64 & ~wire_length & ~wire_fixed32;
 
-  // Extract the length
-  assign length_window = {56'd0, aligned};
-  assign length_bytes = length_window[{2'b00, select_varint[2:0], 3'b000} +: 80];
-
-  for (genvar i = 0; i < 9; i++) begin : g_length_continuation
-    assign length_continuation[i] = length_bytes[8 * i + 7];
-  end
-
-  assign length_keep[0] = 1'b1;
-  for (genvar i = 1; i < 10; i++) begin : g_length_keep
-    assign length_keep[i] = &length_continuation[i - 1:0];
-  end
-
-  assign length_value = {length_bytes[26:24] & {3{length_keep[3]}},
-                         length_bytes[22:16] & {7{length_keep[2]}},
-                         length_bytes[14:8] & {7{length_keep[1]}},
-                         length_bytes[6:0]};
-
-  always_comb begin
-    length_big = length_keep[3] & (|length_bytes[30:27]);
-    for (int i = 4; i < 10; i++) begin
-      length_big = length_big | (length_keep[i] & (|length_bytes[8 * i +: 7]));
-    end
-  end
+  // Take the length decoded for the cursor
+  assign length_value = select_length;
+  assign length_big = select_length_big;
 
   // Check for an overrun
   assign parent_low = {1'b0, top_remaining[4:0]} - {2'b00, select_header};
   assign parent_after = {parent_low[5] ? top_upper_less : top_remaining[23:5], parent_low[4:0]};
-  assign length_overrun = length_big | greater(length_value, parent_after);
 
   // Check the field header
   logic       tag_missing;
@@ -683,7 +749,7 @@ module rp_tokenizer #(
 
   // Size the group
   assign group_fits = (select_group_end != 5'd0) & (select_group_end <= limit);
-  assign aligned_last_end = last_end(aligned_terminators);
+  assign aligned_last_end = select_last_end;
   assign packed_step = group_fits ? select_group_end : (top_short ? limit : aligned_last_end);
 
   // Require a varint end at the run's end
@@ -931,6 +997,15 @@ module rp_tokenizer #(
     end
   end
 
+  // Keep the newest beat's terminators
+  always_ff @(posedge clk) begin
+    if (beat_write) begin
+      for (int i = 0; i < 16; i++) begin
+        tail_terminators[i] <= ~beat_data[8 * i + 7];
+      end
+    end
+  end
+
   // Decode the newest slot
   assign end_padded = {1'b0, window_end};
   assign tail_done = (tail_slot == 2'd0) ? decode_done[0] : ((tail_slot == 2'd1) & decode_done[1]);
@@ -956,6 +1031,9 @@ module rp_tokenizer #(
       position_length_bad[0] <= load_low ? new_length_bad : position_length_bad[1];
       position_high_zero[0] <= load_low ? new_high_zero : position_high_zero[1];
       position_group_end[0] <= load_low ? new_group_end : position_group_end[1];
+      position_last_end[0] <= load_low ? new_last_end : position_last_end[1];
+      position_length[0] <= load_low ? new_length : position_length[1];
+      position_length_big[0] <= load_low ? new_length_big : position_length_big[1];
     end
     if (write_high) begin
       position_varint[1] <= scan_length[15:0];
@@ -963,6 +1041,9 @@ module rp_tokenizer #(
       position_length_bad[1] <= new_length_bad;
       position_high_zero[1] <= new_high_zero;
       position_group_end[1] <= new_group_end;
+      position_last_end[1] <= new_last_end;
+      position_length[1] <= new_length;
+      position_length_big[1] <= new_length_big;
     end
   end
 
@@ -1043,6 +1124,41 @@ module rp_tokenizer #(
     end else if (walk_shift) begin
       cursor <= {1'b0, cursor[3:0]};
       cursor_select <= {16'd0, cursor_select[31:16]};
+    end
+  end
+
+  // Copy the cursor for the shifters
+  // Synthesis merges equal flop bits, so each copy differs from the cursor in its
+  // reset. The copies are read only while walking, which starts at record_start.
+  always_ff @(posedge clk) begin
+    if (record_start) begin
+      cursor_data <= 5'd12;
+    end else if (op_go) begin
+      cursor_data <= cursor_sum;
+    end else if (walk_shift) begin
+      cursor_data <= {1'b0, cursor[3:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_start) begin
+      cursor_select_length <= 32'd1 << 12;
+    end else if (op_go) begin
+      cursor_select_length <= 32'd1 << cursor_sum;
+    end else if (walk_shift) begin
+      cursor_select_length <= {16'd0, cursor_select_length[31:16]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      cursor_terminator <= 5'd31;
+    end else if (record_start) begin
+      cursor_terminator <= 5'd12;
+    end else if (op_go) begin
+      cursor_terminator <= cursor_sum;
+    end else if (walk_shift) begin
+      cursor_terminator <= {1'b0, cursor[3:0]};
     end
   end
 
@@ -1173,18 +1289,32 @@ module rp_tokenizer #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       defer_parse <= 1'b0;
-      defer_overrun <= 1'b0;
-      defer_depth <= 1'b0;
-      defer_duplicate <= 1'b0;
+      check_push <= 1'b0;
+      check_duplicate <= 1'b0;
       defer_varint <= 1'b0;
     end else begin
       defer_parse <= op_go & op_header & ((feature_header & ~key_seen) | (packed_float & (length_value[1:0] != 2'd0)));
-      defer_overrun <= op_go & push & ~(feature_header & ~key_seen) & ~(packed_float & (length_value[1:0] != 2'd0)) & length_overrun;
-      defer_depth <= op_go & push & ~(feature_header & ~key_seen) & ~(packed_float & (length_value[1:0] != 2'd0)) & ~length_overrun & level_valid[7];
-      defer_duplicate <= op_go & list_begin & ~length_overrun & ~level_valid[7] & duplicate_held;
+      check_push <= op_go & push & ~(feature_header & ~key_seen) & ~(packed_float & (length_value[1:0] != 2'd0));
+      check_duplicate <= op_go & list_begin & duplicate_held;
       defer_varint <= op_go & op_packed & long_varint;
     end
   end
+
+  // Hold the push's length against its parent
+  always_ff @(posedge clk) begin
+    check_deep <= level_valid[7];
+    check_big <= length_big;
+    check_length <= length_value;
+    check_parent <= parent_after;
+  end
+
+  // Finish the push checks
+  // The overrun compare runs in the cycle after the push, from registers, and its
+  // results reach the walk in the same cycle as the other late errors.
+  assign check_overrun = check_big | greater(check_length, check_parent);
+  assign defer_overrun = check_push & check_overrun;
+  assign defer_depth = check_push & ~check_overrun & check_deep;
+  assign defer_duplicate = check_duplicate & ~check_overrun & ~check_deep;
 
   // Collect the walk's flags
   always_ff @(posedge clk) begin
