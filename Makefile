@@ -76,7 +76,7 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 	grep -q '^FAIL  macro orientation' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the rotated bank was refused as expected"
 
-flow-ci: check-floorplan
+flow-ci: check-floorplan $(FLOW_DIR)/place.png
 
 # Model, cases and bench
 SIGNOFF_CONFIG := signoff/knysna_rp.toml

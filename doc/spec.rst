@@ -246,10 +246,17 @@ leaves 4.0 um (about 14 rows) between the north and south bank pairs. That gap
 faces no macro pin and carries only cell rows and straps, so the height holds.
 The outline is fixed at RTL freeze and never grows.
 
-The die is rectilinear (six points) if every stage accepts it. Otherwise it is
-the bounding box, with the notch blocked for placement, for routing on every
-layer and for the power grid, and with the notch's edge treated as a block
-edge for pins.
+The first synthesis gave 10,575 um2 of cells on the scan netlist, well above
+the estimate, so the flow sizes the outline from that figure. With the same
+macros and a margin between die and core, the die is 380.16 x 190.08 um and
+the L-shaped core 51,751 um2 at 45.9% utilization (run place-2 in runs/). The
+core is 185.8 um high, so two stacked banks fit with room to spare.
+
+The die is rectilinear (six points) if every stage accepts it. The detailed
+placer refused cells beside the inner corner of a six-point die (DPL-0004), so
+the die is the bounding box, with the notch blocked for placement, for routing
+on every layer and for the power grid, and with the notch's edge treated as a
+block edge for pins.
 
 Placement
 ---------
@@ -324,6 +331,12 @@ The grid has M1 and M2 rails, M5 and M6 straps over the logic and over every
 macro (reaching the macros' M4 supply pins), and an M8 and M9 mesh that carries
 the block's supply pins. Nothing of the grid enters the notch. Signal routing
 stays on M1 to M7.
+
+The grid generator does not join M6 straps to the M8 mesh directly
+(PDN-0179), so the flow adds 0.544 um M7 straps every 21.6 um to carry the
+vias. They take about 5% of the M7 tracks. This departs from the
+specification's M8 and M9 for power and stays listed as open until a via
+stack from M6 to M8 without M7 straps is found or the limit is read otherwise.
 
 Static IR drop must stay within 2% of the supply on each rail, counted from
 the block's M9 pins, with 2.5 mW for each buffer bank and 1.5 mW for each other
@@ -508,6 +521,30 @@ the feature stream and the registers with the model's files.
 
 The design review and the runs that cover each finding are kept in
 ``doc/design_review.rst``.
+
+The sign-off command's coverage and mutant checks pass on these runs. Four
+mutants survive, each for a reason found by reading the RTL and by hand-made
+copies of the mutant run through the whole bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no test catches it
+   * - Matched-count saturation in the tokenizer forced off
+     - A record can match each schema entry once, or it is dropped with
+       DUPLICATE, so the count never reaches the saturation value.
+   * - ``end_pending`` in the tokenizer held low
+     - The END token always leaves in the cycle after it is set, because the
+       decoder stalls only on a record's close. The sign-off tool proved this
+       mutant equivalent in an earlier draw.
+   * - ``input_beats_over`` set one beat early
+     - The flag then rises only after 2^21 - 1 beats of one record, past the
+       largest legal record, where LENGTH is set anyway.
+   * - The matcher's ``lookup_match`` reset value inverted
+     - It gives one extra unmatched pulse after reset, which no port of the
+       base revision shows. The ECO 2 counter will show it.
 
 
 RTL freeze

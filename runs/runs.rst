@@ -1,0 +1,79 @@
+====
+Runs
+====
+
+Each row is one run of the flow through placement (``make flow-ci``) on the
+RTL named. Timing is at SS with ideal clocks, 5% OCV and the specification's
+uncertainty, from the placement report. Hold is the worst hold slack at SS in
+the same report. No run has reached global routing yet, so overflow and DRC
+counts are not available. Area is the standard-cell area at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells (um2)
+     - Placed cells
+     - Record
+   * - place-1
+     - c1bdd15 with the tokenizer in progress, 4 lanes
+     - placement
+     - -180.2
+     - -45,063.8
+     - +11.4
+     - not run
+     - not run
+     - 10,967
+     - 72,666
+     - place-1.rst
+   * - place-2
+     - f9d2d85 with the ready-chain change, 4 lanes
+     - placement
+     - -56.9
+     - -3,109.5
+     - +9.3
+     - not run
+     - not run
+     - 11,136
+     - 73,387
+     - place-2.rst
+   * - place-2b
+     - 11a608e, 2 lanes
+     - placement
+     - -102.6
+     - -14,240.4
+     - not read
+     - not run
+     - not run
+     - 10,428
+     - 69,525
+     - this table
+   * - place-3
+     - 11a608e with the reworked tokenizer, 2 lanes
+     - placement
+     - -58.4
+     - -689.0
+     - not read
+     - not run
+     - not run
+     - 11,206
+     - 74,226
+     - place-3.rst
+   * - place-4
+     - 5f043dd, 2 lanes
+     - placement
+     - -18.0
+     - -152.5
+     - +11.1
+     - not run
+     - not run
+     - 11,196
+     - 74,098
+     - place-4.rst
