@@ -64,7 +64,7 @@ paths. The tokenizer was reworked for them, with results in run place-3.
 
 The matcher is the largest unit. Its 4,096 matrix flops, the 64 x 64 GF(2)
 multiply and the register read-back multiplexer of the matrix make up most of
-it, and it was left as it is for this milestone.
+it, and it was left as it is for now.
 
 What was not checked
 ====================
