@@ -2,9 +2,9 @@
 Knysna-RP design review
 ===========================
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it. Each finding is a case worked through the
-plan that fails. The first table holds the findings of that review and the
+Before any design work, the plan was read against the requirements by an
+independent review that looked for cases in which it fails. Each finding is
+such a case worked through the plan. The first table holds the findings of that review and the
 second those of a later reading of the revised plan. Bench runs are named by
 their ``+test`` value, and flow checks by the record in ``runs/`` that holds
 them.
