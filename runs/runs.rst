@@ -77,3 +77,19 @@ counts are not available. Area is the standard-cell area at placement.
      - 11,196
      - 74,098
      - place-4.rst
+   * - ci-clone
+     - ba2988d in a fresh clone under ``.ci/run``, 2 lanes
+     - placement
+     - -45.3
+     - -297.3
+     - not read
+     - not run
+     - not run
+     - not read
+     - 74,103
+     - this table
+
+Run ci-clone repeated place-4's flow on the same RTL and the same thread
+count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
+runs therefore do not repeat exactly. The cause was not found in this
+revision. Compare the synthesized netlists of the two runs first.
