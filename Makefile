@@ -71,10 +71,13 @@ export REPAIR_TNS_PERCENT
 
 # Repairs after the tree
 # Each repair is given 20 passes. That bounds the setup repair at placement,
-# but at global route both repairs ran on for over 25 minutes (runs/route-2.rst).
+# but at global route both repairs ran on for over 25 minutes (runs/route-2.rst),
+# so the hold repair there is also bounded by its buffer count.
 CTS_SETUP_REPAIR ?= 1
 ROUTE_SETUP_REPAIR ?= 1
 ROUTE_HOLD_REPAIR ?= 1
+ROUTE_HOLD_BUFFER_PERCENT ?= 0.6
+export ROUTE_HOLD_BUFFER_PERCENT
 
 # Detailed routing iterations; the router's own limit is 64
 DROUTE_END_ITERATION ?= 64

@@ -32,8 +32,17 @@ estimate_parasitics -global_routing
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes 20 -verbose
 }
+# Bound the hold repair by its buffer count
+# At global route it reached its floor after about 600 buffers and 170 moves,
+# then went on adding buffers for no gain (runs/route-2.rst). The bound ends
+# the repair with RSZ-0060, an error that keeps the buffers already placed.
 if {$::env(HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_passes 20 -verbose
+  if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) -max_passes 20 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "route: hold repair stopped at its buffer bound"
+  }
 }
 global_route -start_incremental
 detailed_placement

@@ -199,8 +199,33 @@ placement.
      - not read
      - not read
      - route-2.rst
+   * - cts-3
+     - as place-7
+     - trial, split buffers beside their leaf, not kept
+     - -74.5
+     - -14,651.3
+     - -136.1 (FF)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts-3.rst
+   * - route-3
+     - as place-7
+     - global routing, hold repair bounded at 648 buffers
+     - -70.4
+     - -17,637.3
+     - -63.2 (FF)
+     - 0
+     - not run
+     - not read
+     - not read
+     - route-3.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
 runs therefore do not repeat exactly. The cause was not found in this
 revision. Compare the synthesized netlists of the two runs first.
+A later dry run of the CI steps in a fresh clone repeated run place-7
+exactly (81,224 cells, WNS -6.0 ps, TNS -17.1 ps), so the difference no
+longer shows on the frozen RTL.
