@@ -62,3 +62,8 @@ set_false_path -hold -from $reset_inputs
 # and has no hold check. Its wires keep the functional mode's bound.
 set_max_delay 941.1 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Chain 8 ends on a reg_clk flop, while scan_out[8] counts against clk. The
+# tester clocks both from one source while shifting, so that port keeps the
+# shift period and its output budget rather than the core bound above.
+set_max_delay 10000 -from [get_clocks reg_clk] -to [get_ports {scan_out[*]}]

@@ -73,12 +73,14 @@ if {[file extension $design] eq ".odb"} {
   set report $reports/final_timing.txt
   report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1 > $report
   report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1 >> $report
+  # This OpenSTA's report_worst_slack takes no corner, so each corner's
+  # worst paths come from report_checks.
   foreach corner $corners {
     puts "final_report: functional mode, $corner corner"
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -digits 1
+    report_checks -path_delay max -corner $corner -format slack_only -digits 1
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1
   }
+  report_tns -digits 1
 }
 
 puts "final_report: $misses targets missed"
