@@ -6,7 +6,7 @@ Each row is one run of the flow on the RTL named, as far as the stage given.
 Setup timing is at SS with 5% OCV and the specification's uncertainty, with
 ideal clocks up to placement and the built tree after it. Hold is at SS up to
 placement and at FF after the tree. Area is the standard-cell area at
-placement.
+placement, and the sign-off command's figure for the routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,39 @@ placement.
      - not read
      - not read
      - route-3.rst
+   * - droute-2
+     - as place-7
+     - detailed routing, fill, GDS
+     - -60.8 (sign-off)
+     - -8,891 (sign-off)
+     - -56.0 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 13,508
+     - 100,580
+     - droute-2.rst
+   * - signoff-2
+     - as place-7
+     - every sign-off group on droute-2, FAIL on stale pending rows
+     - -60.8
+     - -8,891
+     - -56.0 (FF)
+     - 0
+     - pass
+     - 13,508
+     - 100,580
+     - signoff-2.rst
+   * - signoff-3
+     - as place-7
+     - every sign-off group on droute-2, SIGNOFF OPEN
+     - -60.8
+     - -8,891
+     - -56.0 (FF)
+     - 0
+     - pass
+     - 13,508
+     - 100,580
+     - signoff-2.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
