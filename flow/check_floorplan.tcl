@@ -44,14 +44,22 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Check the outline: a 2:1 box whose northeast quarter is the notch
+# Check the outline against the numbers fixed at RTL freeze
+# The die is 387.72 by 193.86 um with its northeast quarter notched, and the
+# core is inset by 2.16 um (doc/spec.rst, Floorplan).
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set width [$die xMax]
 set height [$die yMax]
 set half_x [expr {$width / 2}]
 set half_y [expr {$height / 2}]
-check "outline" [expr {[$die xMin] == 0 && [$die yMin] == 0 && $width == 2 * $height}] \
-  [format "%.2f x %.2f um" [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
+set fixed_die [list 0 0 [expr {round(387.72 * $dbu)}] [expr {round(193.86 * $dbu)}]]
+set fixed_core [list [expr {round(2.16 * $dbu)}] [expr {round(2.16 * $dbu)}] [expr {round(385.56 * $dbu)}] [expr {round(191.70 * $dbu)}]]
+check "outline" [expr {[list [$die xMin] [$die yMin] $width $height] eq $fixed_die}] \
+  [format "die %.2f x %.2f um (fixed 387.72 x 193.86)" [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
+check "core" [expr {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq $fixed_core}] \
+  [format "core %.2f %.2f %.2f %.2f um (fixed 2.16 2.16 385.56 191.70)" [expr {[$core xMin] / double($dbu)}] \
+    [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 
 # Return 1 when a box reaches into the notch
 proc in_notch {box} {
@@ -242,6 +250,13 @@ foreach inst $macros {
   }
 }
 check "bank channels" [expr {[llength $channels] == 4 && ![regexp {gap|unpaired} $channels]}] [join $channels {, }]
+
+# Check the notch corner against the fixed numbers
+set fixed_corner [list [expr {round(191.70 * $dbu)}] [expr {round(94.77 * $dbu)}]]
+set notch_corner [expr {$notch_box ne "" ? [list [$notch_box xMin] [$notch_box yMin]] : {}}]
+check "notch corner" [expr {$notch_corner eq $fixed_corner}] \
+  [expr {$notch_box ne "" ? [format "blocked from x %.2f, y %.2f um (fixed 191.70, 94.77)" \
+    [expr {[$notch_box xMin] / double($dbu)}] [expr {[$notch_box yMin] / double($dbu)}]] : "no notch blockage"}]
 
 # Check the density limit at the inner corner and the room in front of macro pins
 # The placer drops the partial blockages after global placement, so they are read at floorplan.

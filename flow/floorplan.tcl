@@ -25,15 +25,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: scan netlist cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the L from the target utilization
-# The die is 2H by H less its northeast quarter, and the core is the die
-# inset by the margin, so the L core's area is 1.5 H^2 - 6 m H + 4 m^2.
-set utilization $::env(CORE_UTILIZATION)
+# Fix the L outline
+# The outline was derived once at RTL freeze from the frozen netlist at 46%
+# (doc/spec.rst, Floorplan). A later netlist moves utilization, never the
+# outline, and the die is 2H by H less its northeast quarter.
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(6.0 * $margin + sqrt(36.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_target))) / 3.0}]
-set height [expr {ceil($height / 0.54) * 0.54}]
-set width [expr {2.0 * $height}]
+set width 387.72
+set height 193.86
 set half_width [expr {$width / 2.0}]
 set half_height [expr {$height / 2.0}]
 set core_area [expr {1.5 * $height * $height - 6.0 * $margin * $height + 4.0 * $margin * $margin}]
