@@ -36,7 +36,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 LOGS = $(FLOW_DIR)/logs
 
-.PHONY: synth floorplan place cts route final flow-ci check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan place cts route final flow-ci check-floorplan check-floorplan-bad check-floorplan-die-bad clean
 
 # Stages
 synth: $(FLOW_DIR)/synth.v
@@ -68,6 +68,20 @@ $(FLOW_DIR)/place.png: flow/layout_image.py $(FLOW_DIR)/place.odb
 ROUTE_CORNERS := slow fast
 REPAIR_TNS_PERCENT := 10
 export REPAIR_TNS_PERCENT
+
+# Clock tree structure
+# Every clock gate is cloned into SLVT leaf gates of at most LEAF_GATE_SINKS
+# registers, and the tree's leaf clusters are bounded for 60 ps pin edges.
+LEAF_GATE_SINKS ?= 20
+LEAF_GATE_MASTER ?= ICGx2_ASAP7_75t_SL
+CTS_CLUSTER_SIZE ?= 20
+CTS_CLUSTER_DIAMETER ?= 40
+CTS_EXTRA ?=
+CTS_SPLIT ?= 0
+CTS_PORT_BALANCE ?= 0
+TREE_ONLY ?= 0
+MACRO_CLOCK_LEVELS ?= 1
+export MACRO_CLOCK_LEVELS LEAF_GATE_SINKS LEAF_GATE_MASTER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_EXTRA CTS_SPLIT CTS_PORT_BALANCE TREE_ONLY
 
 # Repairs after the tree
 # Each repair is given 20 passes. That bounds the setup repair at placement,
@@ -135,6 +149,15 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 	  $(RUN_OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_bad.log | grep -E '^(PASS|FAIL|check:)'
 	grep -q '^FAIL  macro orientation' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the rotated bank was refused as expected"
+
+# Widen the die by 0.54 um in a copy of the placed DEF and expect the check to refuse it
+check-floorplan-die-bad: $(FLOW_DIR)/place.odb
+	awk '/^DIEAREA/ {$$7 = $$7 + 540} {print}' $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_wide.def
+	grep -m1 '^DIEAREA' $(FLOW_DIR)/place_wide.def
+	! CHECK_DESIGN=$(FLOW_DIR)/place_wide.def CHECK_FLOORPLAN=$(FLOW_DIR)/scan.odb \
+	  $(RUN_OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_die_bad.log | grep -E '^(PASS|FAIL|check:)'
+	grep -q '^FAIL  outline' $(LOGS)/check_floorplan_die_bad.log
+	@echo "check-floorplan-die-bad: the widened die was refused as expected"
 
 flow-ci: check-floorplan $(FLOW_DIR)/place.png
 
@@ -228,3 +251,6 @@ signoff:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Late-change revisions on patched copies of the sources
+include eco/eco1.mk eco/eco2.mk
