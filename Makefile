@@ -36,7 +36,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 LOGS = $(FLOW_DIR)/logs
 
-.PHONY: synth floorplan place cts route final flow-ci check-floorplan check-floorplan-bad check-floorplan-die-bad clean
+.PHONY: synth floorplan place cts route droute closure final flow-ci check-floorplan check-floorplan-bad check-floorplan-die-bad clean
 
 # Stages
 synth: $(FLOW_DIR)/synth.v
@@ -71,17 +71,16 @@ export REPAIR_TNS_PERCENT
 
 # Clock tree structure
 # Every clock gate is cloned into SLVT leaf gates of at most LEAF_GATE_SINKS
-# registers, and the tree's leaf clusters are bounded for 60 ps pin edges.
-LEAF_GATE_SINKS ?= 20
+# registers, leaf clusters are bounded for 60 ps pin edges, and each macro is
+# fed MACRO_CLOCK_LEVELS buffer levels above its nearest register leaf.
+# TREE_ONLY=1 stops the stage after the tree report, before any repair.
+LEAF_GATE_SINKS ?= 32
 LEAF_GATE_MASTER ?= ICGx2_ASAP7_75t_SL
 CTS_CLUSTER_SIZE ?= 20
 CTS_CLUSTER_DIAMETER ?= 40
-CTS_EXTRA ?=
-CTS_SPLIT ?= 0
-CTS_PORT_BALANCE ?= 0
+MACRO_CLOCK_LEVELS ?= 3
 TREE_ONLY ?= 0
-MACRO_CLOCK_LEVELS ?= 1
-export MACRO_CLOCK_LEVELS LEAF_GATE_SINKS LEAF_GATE_MASTER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_EXTRA CTS_SPLIT CTS_PORT_BALANCE TREE_ONLY
+export LEAF_GATE_SINKS LEAF_GATE_MASTER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEVELS TREE_ONLY
 
 # Repairs after the tree
 # Each repair is given 20 passes. That bounds the setup repair at placement,
@@ -101,6 +100,8 @@ GDS_ALLOW_EMPTY := fake.*
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+droute: $(FLOW_DIR)/droute.odb
+closure: $(FLOW_DIR)/final.odb
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
 
 $(FLOW_DIR)/cts.odb: flow/cts.tcl flow/clock_report.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/place.odb
@@ -114,8 +115,18 @@ $(FLOW_DIR)/route.odb: flow/route.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/
 $(FLOW_DIR)/congestion.png: flow/congestion_map.py $(FLOW_DIR)/route.odb
 	python3 flow/congestion_map.py --guides $(FLOW_DIR)/route.guide --def $(FLOW_DIR)/place.def --out $@
 
-$(FLOW_DIR)/final.odb: flow/droute.tcl flow/platform.tcl $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/droute.odb: flow/droute.tcl flow/platform.tcl $(FLOW_DIR)/route.odb
 	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error'
+
+# Mend the last misses on the routed database, then fill and write it
+# The margins sit just inside the sign-off limits. A round with nothing to
+# mend writes the routed database unchanged.
+CLOSURE_SETUP_MARGIN ?= 3
+CLOSURE_HOLD_MARGIN ?= 5
+export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN
+
+$(FLOW_DIR)/final.odb: flow/closure.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/droute.odb
+	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 | tee $(LOGS)/closure.log | grep -E '^closure:|^worst|DRT-0199|ERROR|^Error'
 
 # Stream the GDS with a run-time technology file whose LEF paths count from the DEF's folder
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -165,7 +176,7 @@ flow-ci: check-floorplan $(FLOW_DIR)/place.png
 SIGNOFF_CONFIG := signoff/knysna_rp.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: model-test cases cases-check bench early ci signoff signoff-run final-report final-report-bad \
+.PHONY: model-test cases cases-check bench early ci ci-lane signoff signoff-run final-report final-report-bad \
   scan-shift scan-shift-bad four-state four-state-bad
 
 model-test:
@@ -188,16 +199,39 @@ bench:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb -j $(SIGNOFF_JOBS)
 
-# Run every check that CI runs, and close with a count
-ci:
+# Run every check that CI runs in three lanes side by side
+# The lanes share no output folder. The first makes each revision's copy
+# before it reads it, the second runs the base bench with coverage and
+# mutants, and the third rebuilds the placement and checks it.
+CI_LANE_CHECKS := model-test cases-check eco1-model-test eco1-cases-check eco1-design \
+  eco2-model-test eco2-cases-check eco2-design
+CI_LANE_BENCH := bench
+CI_LANE_FLOW := flow-ci check-floorplan-bad check-floorplan-die-bad early
+
+ci-lane:
+	@mkdir -p build/ci
 	@passed=0; failed=0; \
-	for step in model-test cases-check bench flow-ci check-floorplan-bad early; do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	for step in $(CI_LANE_$(shell echo $(LANE) | tr a-z A-Z)); do \
+	  echo "ci: $(LANE) lane: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -n 30 build/ci/$$step.log; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed" > build/ci/$(LANE).count; \
+	echo "ci: $(LANE) lane: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci:
+	@rm -rf build/ci
+	@start=$$(date +%s); status=0; \
+	for lane in checks bench flow; do $(MAKE) --no-print-directory ci-lane LANE=$$lane & done; wait; \
+	for lane in checks bench flow; do \
+	  test -s build/ci/$$lane.count || { echo "ci: $$lane lane left no count"; status=1; continue; }; \
+	  echo "ci: $$lane lane: $$(cat build/ci/$$lane.count)"; \
+	  grep -q ' 0 failed$$' build/ci/$$lane.count || status=1; \
+	done; \
+	echo "ci: finished in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # Sign off the routed design with the command and the project's own checks
 SIGNOFF_OUT ?= build/signoff_full

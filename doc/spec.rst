@@ -169,7 +169,8 @@ Each macro wrapper holds its chip and write enables off while ``scan_en`` is
 
 Clock gates are ``ICGx*`` cells. ``rp_clock_gate`` wraps ``ICGx1_ASAP7_75t_L``
 for the matrix row halves, and synthesis adds gates on register enables of
-eight bits or more everywhere except in the tokenizer. The main gated groups
+eight bits or more everywhere except in the tokenizer. The clock tree stage
+swaps every gate for an SLVT one and clones it to the leaves (Clock tree). The main gated groups
 are the matrix rows and the scatter writer's combining registers.
 
 The tokenizer is left ungated because its enables come out of its one-cycle
@@ -181,21 +182,43 @@ multiplexer instead, which costs about 3,900 cells.
 Clock tree
 ----------
 
-The flow builds one tree for each clock after placement, from SLVT buffers
-with a ``BUFx16f`` root. The clock pins of the 12 macros come off the tree
-before it is built. Each then gets a ``BUFx4`` of its own beside the pin, fed
-from the net ahead of the nearest register leaf, so each memory is clocked
-with the flops around it rather than on a macro tree ahead of them.
+The tree is built after placement from the sinks up. Its structure follows
+three rules, each measured on the placed design before any repair
+(``runs/cts-4.rst``).
 
-Two clock-pin rules shape the leaves after the tree. A leaf whose sinks see an
-edge slower than 60 ps at SS has its farther half of sinks moved behind a
-buffer placed among them, in two rounds. Registers on port paths must sit
-near the mean arrival, so those more than 30 ps from it at either corner get
-a buffer of their own, fed from their leaf when early and from the net ahead
-of it when late. The constraints are then read again with the tree built, so
-that every port budget counts from the registers' mean clock arrival at each
-corner. Repair follows at SS for setup and at FF for hold, with a 15 ps hold
-margin.
+* Every clock gate sits at a leaf. The flow clones each gate until every
+  copy drives at most 32 of its registers, cut into compact groups by
+  location, and places each copy among its group. All gates become
+  ``ICGx2_ASAP7_75t_SL``, the Vt of the tree's buffers, so that gated and
+  ungated registers keep their balance from SS to FF. The LVT ``ICGx1`` of the
+  RTL was more than twice as fast at FF as at SS while the SLVT buffers
+  above it were not.
+* One buffer family builds every level. The tree builder uses SLVT
+  ``BUFx4`` to ``BUFx12f`` under a ``BUFx16f`` root, with leaf clusters of at
+  most 20 sinks within 40 um, which keeps every register clock pin under
+  60 ps at SS. Its obstruction-aware mode is off. With it on, the builder
+  moved leaf buffers of the ingress and tokenizer up to 65 um away from their
+  sinks, out of the region under the notch, and their pins saw 117 ps edges.
+* The macros join the tree late. Their clock pins come off the net before
+  the build, so that the builder makes no macro tree of its own. Each pin
+  then gets an SLVT ``BUFx4`` beside it, fed from the tree three buffer
+  levels above the nearest register leaf. A macro is thus clocked ahead of
+  the registers around it, which gives its inputs part of the 50 ps of hold
+  they need and costs only the read stage's ample setup slack.
+
+The record-port registers need no trunk of their own. With their leaves
+beside them they sit within 20 ps of the mean arrival at SS and FF, against
+the 47.1 ps that the clocks check allows.
+
+After the tree, each scan chain is re-ordered leaf by leaf. A chain keeps its
+flops, its last ``clk`` flop and the ``reg_clk`` flops behind the lockup
+latch, and runs through the flops of one leaf before it moves to the nearest
+next leaf. Neighbours on one leaf share their clock edge, so their shift paths
+need no hold buffers.
+
+The constraints are then read again with the tree built, so that every port
+budget counts from the registers' mean clock arrival at each corner. Repair
+follows at SS for setup and at FF for hold, with a 15 ps hold margin.
 
 Memories
 ========
@@ -355,22 +378,97 @@ Power grid and IR drop
 ======================
 
 The grid has M1 and M2 rails, M5 and M6 straps over the logic and over every
-macro (reaching the macros' M4 supply pins), and an M8 and M9 mesh that carries
+macro, M7 straps that join M6 to the mesh, and an M8 and M9 mesh that carries
 the block's supply pins. Nothing of the grid enters the notch. Signal routing
-stays on M1 to M7.
+stays on M1 to M7. The grid is frozen from netlist freeze on, and both ECO
+revisions add their cells on it.
 
-The grid generator does not join M6 straps to the M8 mesh directly
-(PDN-0179), so the flow adds 0.544 um M7 straps every 21.6 um to carry the
-vias. They take about 5% of the M7 tracks. This departs from the
-specification's M8 and M9 for power and stays listed as open until a via
-stack from M6 to M8 without M7 straps is found or the limit is read otherwise.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (um)
+     - Pitch of each supply (um)
+     - Share of the layer's tracks
+   * - M1, M2
+     - 0.018 rails
+     - 0.54 (row pitch)
+     - rails only
+   * - M5, core
+     - 0.12, pair 0.072 apart
+     - 2.7
+     - about 14%
+   * - M5, over macros
+     - 0.12, pair 0.072 apart
+     - 1.08
+     - over macros only
+   * - M6
+     - 0.288, pair 0.096 apart
+     - 5.4
+     - about 12%
+   * - M7
+     - 0.544
+     - 10.8
+     - about 12%
+   * - M8, M9
+     - 1.6
+     - 10.8
+     - power only
 
 Static IR drop must stay within 2% of the supply on each rail, counted from
 the block's M9 pins, with 2.5 mW for each buffer bank and 1.5 mW for each other
-macro (26 mW of macros in all). The 2% is the block's whole budget. The chip's
-own grid drop to those pins is budgeted separately at the chip level, because
-the two drops add.
+macro (26 mW of macros in all). The 2% is the block's whole budget. The
+chip's own grid drop to those pins is budgeted separately at the chip level,
+because the two drops add. The grid aims at 1.8%, which leaves the ECO
+revisions room on the same grid.
 
+The first routed sign-off (``runs/signoff-2.rst``) found 3.17% on VSS and
+2.83% on VDD at the ingress buffer ``u_ingress.u_fifo_lo`` on the east edge.
+A macro draws its current through its M4 pin rows, and the 8.36 um wide
+buffer was crossed by only one core M5 strap of each supply, so its 2.1 mA
+ran through one 0.12 um strap and its vias, and then along 5.7 um of M6 to the
+nearest M7 strap. The grid was changed where the current gathers.
+
+* Over every macro, M5 straps of each supply every 1.08 um reach each pin row,
+  eight straps of each supply over a buffer instead of one.
+* M7 straps of each supply every 10.8 um, one under each M8 pair, halve the
+  M6 run to a stack and the current of each M7 strap.
+* Core M5 straps every 2.7 um halve the current of each M5 strap and each
+  rail's run to its via stack.
+
+OpenROAD's own analyzer compared the grids on one placement, at the slow
+corner's default activity (about 405 mW, some 3.6 times the workload), so its
+figures only rank the grids. The sign-off figure of the routed design is in
+the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid (analyzer trial on the placed design)
+     - Worst cell, VSS (mV)
+     - Worst macro, VSS (mV)
+     - Mean, VSS (mV)
+   * - First grid, M7 every 21.6 um, M5 every 5.4 um
+     - 53.1
+     - 25.5
+     - 11.3
+   * - M7 every 10.8 um
+     - 35.5
+     - 15.4
+     - 6.3
+   * - and M5 every 1.08 um over macros
+     - 35.5
+     - 7.9
+     - 6.3
+   * - and core M5 every 2.7 um (the grid above)
+     - 24.2
+     - 7.8
+     - 4.9
+
+The grid generator does not join M6 straps to the M8 mesh without M7 straps
+(PDN-0179). The specification keeps signals on M1 to M7 and gives M8 and M9
+to power. It does not keep supply straps off M7, any more than off M1, M2, M5
+or M6, so the M7 straps are part of the grid, at the track share above.
 
 Timing budgets
 ==============

@@ -4,7 +4,7 @@ ECO1_CONFIG := signoff/knysna_rp_eco1.toml
 ECO1_SOURCE := build/eco1/src
 ECO1_JOBS ?= 4
 
-.PHONY: eco1-src eco1-model-test eco1-cases-check eco1-bench
+.PHONY: eco1-src eco1-model-test eco1-cases-check eco1-bench eco1-design
 
 # Copy the frozen sources and apply the patches
 eco1-src:
@@ -22,3 +22,7 @@ eco1-cases-check: eco1-src
 # Run the bench, coverage and mutants on the patched RTL
 eco1-bench: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(ECO1_JOBS) --out build/signoff_eco1_bench
+
+# Check the patched copy's lock, design and bench, as CI does
+eco1-design: eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(ECO1_JOBS) --out build/signoff_eco1_design

@@ -4,7 +4,7 @@ ECO2_CONFIG := signoff/knysna_rp_eco2.toml
 ECO2_SOURCE := build/eco2/src
 ECO2_JOBS ?= 4
 
-.PHONY: eco2-src eco2-model-test eco2-cases-check eco2-bench
+.PHONY: eco2-src eco2-model-test eco2-cases-check eco2-bench eco2-design
 
 # Copy the frozen sources and apply the ECO 1 and ECO 2 patches
 eco2-src:
@@ -24,3 +24,7 @@ eco2-cases-check: eco2-src
 # Run the bench, coverage and mutants on the patched RTL
 eco2-bench: eco2-src
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(ECO2_JOBS) --out build/signoff_eco2_bench
+
+# Check the patched copy's lock, design and bench, as CI does
+eco2-design: eco2-src
+	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(ECO2_JOBS) --out build/signoff_eco2_design

@@ -24,13 +24,95 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $macro_clock_pins] macro clock pins off the tree"
 
+# Cut a list of sinks into compact groups of at most limit
+# Each cut halves the group count along the wider side of the sinks' box.
+proc split_sinks {sinks limit} {
+  set count [llength $sinks]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+    [split_sinks [lrange $sorted $first end] $limit]]
+}
+
+# Put the clock gates at the leaves
+# Each gate is cloned until every copy drives one compact group of its
+# registers, and every copy is an SLVT gate like the tree's buffers, so that
+# gated and ungated registers sit one cell below the tree at every corner.
+set leaf_gate_limit $::env(LEAF_GATE_SINKS)
+set leaf_gate_master [[ord::get_db] findMaster $::env(LEAF_GATE_MASTER)]
+set gate_count 0
+set leaf_gate_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  $gate swapMaster $leaf_gate_master
+  if {$leaf_gate_limit == 0} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [split_sinks $sinks $leaf_gate_limit]
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach sink $group {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {[incr index] == 1} {
+      $gate setLocation $x $y
+      continue
+    }
+    set clone [odb::dbInst_create $block $leaf_gate_master "leaf_gate_[$gate getId]_$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "leaf_gate_net_[$gate getId]_$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr leaf_gate_count
+  }
+}
+puts "cts: $gate_count clock gates as $::env(LEAF_GATE_MASTER), $leaf_gate_count leaf copies added"
+if {$leaf_gate_count} {
+  detailed_placement
+}
+
 # Build the trees for clk and reg_clk
 repair_clock_inverters
 # SLVT buffers cut the mean insertion at SS from 522 to 443 ps and the skew
-# from 192 to 124 ps on the same placement (runs/cts-2.rst).
+# from 192 to 124 ps on the same placement (runs/cts-2.rst). The builder's
+# obstruction-aware mode moved leaf buffers up to 65 um from their sinks
+# under the notch, so it is off (runs/cts-4.rst).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -no_obstruction_aware
 puts "cts: trees built after [expr {[clock seconds] - $start_time}] s"
 
 # Return the instance that drives a net
@@ -115,7 +197,14 @@ foreach entry $macro_clock_pins {
   if {$best eq ""} {
     error "cts: no leaf of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set feed [[[output_driver $best] findITerm A] getNet]
+  set feed $best
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+    set driver [output_driver $feed]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
   set buffer_name "macro_clock_[[$iterm getInst] getId]_[[$iterm getMTerm] getName]"
   set buffer [odb::dbInst_create $block $macro_buffer_master $buffer_name]
   [$buffer findITerm A] connect $feed
@@ -129,6 +218,144 @@ foreach entry $macro_clock_pins {
     [[$iterm getMTerm] getName] $buffer_name [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Return the scan flop or latch whose scan or data input a net feeds
+# Placement repair may have put buffers on a chain, so they are followed too.
+# The result is the instance and the net that reaches its input.
+proc next_on_chain {net} {
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+          return [list $inst $net]
+        }
+        if {[string match BUF* $master] && $pin eq "A"} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+
+# Order flops leaf by leaf, each leaf's flops nearest first
+# Starting from a point, the next leaf is the one with the flop nearest to
+# the last flop placed, so a chain changes leaf only once per leaf it visits.
+proc leaf_order {flops x y} {
+  set by_leaf {}
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] [list $fx $fy $inst]
+  }
+  set order {}
+  while {[dict size $by_leaf]} {
+    set best_leaf ""
+    set best_distance -1
+    dict for {leaf members} $by_leaf {
+      foreach member $members {
+        set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_leaf $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set members [dict get $by_leaf $best_leaf]
+    dict unset by_leaf $best_leaf
+    while {[llength $members]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach member $members {
+        set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $members $best] x y inst
+      lappend order $inst
+      set members [lreplace $members $best $best]
+    }
+  }
+  return $order
+}
+
+# Re-order each scan chain by clock leaf
+# Chain neighbours on one leaf share their clock edge, so their shift paths
+# need no hold buffers. Each chain keeps its flops, its last clk flop (which
+# launches into the lockup latch or ends the chain clear of a synchronizer
+# first stage) and the reg_clk flops behind the latch.
+set reordered 0
+set leaf_changes 0
+set removed_buffers 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set feeds {}
+  set net $in_net
+  while {[llength [set found [next_on_chain $net]]]} {
+    lassign $found inst feed
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend flops $inst
+    lappend feeds $feed
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $flops] < 3} {
+    continue
+  }
+  set last [lindex $flops end]
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set order [leaf_order [lrange $flops 0 end-1] [$box xMin] [$box yMin]]
+  lappend order $last
+  set previous [lindex $feeds 0]
+  set previous_leaf ""
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_changes
+    }
+    set previous_leaf $leaf
+  }
+  incr reordered [llength $order]
+
+  # Remove chain buffers left without loads
+  foreach net [lrange $feeds 1 end] {
+    while {[llength [$net getBTerms]] == 0} {
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed_buffers
+      set net $above
+    }
+  }
+}
+puts "cts: $reordered scan flops re-ordered by leaf, $leaf_changes leaf changes along the chains, $removed_buffers chain buffers removed"
+
 # Legalize the clock buffers
 detailed_placement
 write_db $flow_dir/cts_tree.odb
@@ -140,63 +367,6 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Split leaves whose sinks see slow edges
-# The clocks check allows 60 ps at the clock pins at TT. A slow edge comes from
-# a long leaf wire, which a larger buffer did not cure (45 upsized leaves went
-# from 75 to 70 ps at SS), so the farther half of each slow leaf's sinks moves
-# behind a buffer placed among them, in two rounds.
-set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set clock_sinks [all_registers -clock_pins]
-foreach entry $macro_clock_pins {
-  set iterm [lindex $entry 0]
-  lappend clock_sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-set split_count 0
-foreach round {1 2} {
-  set slow_nets {}
-  foreach pin $clock_sinks {
-    if {[get_property $pin slew_max] > 60} {
-      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-  foreach net_name [dict keys $slow_nets] {
-    set net [$block findNet $net_name]
-    lassign [[output_driver $net] getLocation] driver_x driver_y
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-      }
-    }
-    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    if {![llength $far]} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach sink $far {
-      incr x [lindex $sink 2]
-      incr y [lindex $sink 3]
-    }
-    set buffer [odb::dbInst_create $block $split_master "clock_split_${round}_$split_count"]
-    set far_net [odb::dbNet_create $block "clock_split_net_${round}_$split_count"]
-    $far_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $far_net
-    foreach sink $far {
-      set iterm [lindex $sink 1]
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    incr split_count
-  }
-  estimate_parasitics -placement
-}
-puts "cts: $split_count slow leaves split for clock pin slew"
 
 # Find the registers on port paths
 # Each port's net is followed through logic, forwards from an input and
@@ -245,128 +415,54 @@ proc port_registers {} {
   return $found
 }
 
-# Return a clock pin's latency at one corner, midway between early and late
-proc pin_latency {pin clock corner} {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [dict get $found $clock $corner]
-}
-
-# Bring port registers near the mean arrival
-# The clocks check holds these registers within 47 ps of the mean arrival at
-# every corner. Registers of one leaf that sit more than 30 ps early or late
-# get a buffer of their own, in runs of at most eight.
-proc balance_port_registers {clock window round} {
-  set block [ord::get_db_block]
-  set buffer_delay 25e-12
-  lassign [::clock_arrival::measure $clock] name latencies means
+# Report the tree before any repair
+# The clocks check holds port registers within 47.1 ps of the mean at every
+# corner and clock pins to 60 ps at TT. The flow has no TT view, so pin slew
+# is read at SS, which bounds it.
+proc tree_report {} {
+  lassign [::clock_arrival::measure clk] name latencies means
   set ports [port_registers]
-  set groups {}
-  set worst 0.0
-  dict for {pin corners} $latencies {
-    set inst_name [get_full_name [$pin instance]]
-    if {![dict exists $ports $inst_name]} {
-      continue
-    }
-    set late 0
-    set early 0
-    dict for {corner time} $corners {
-      set offset [expr {$time - [dict get $means $corner]}]
-      set worst [expr {max($worst, abs($offset))}]
-      if {$offset > $window} {
-        set late 1
-      } elseif {$offset < -$window} {
-        set early 1
-      }
-    }
-    if {$late == $early} {
-      continue
-    }
-    set iterm [[dict get $ports $inst_name] findITerm CLK]
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend groups [list [[$iterm getNet] getName] $late] [list $iterm [expr {$x + $y}]]
-  }
-
-  # Cut each group into runs of at most eight registers along the edge
-  # A buffer's delay then stays near the 25 ps that the choice of feed assumes.
-  set runs {}
-  dict for {key members} $groups {
-    set members [lsort -integer -index 1 $members]
-    for {set first 0} {$first < [llength $members]} {incr first 8} {
-      lappend runs [list $key [lrange $members $first [expr {$first + 7}]]]
-    }
-  }
-
-  # Give each run its own buffer. An early run's buffer hangs on its leaf. A
-  # late run's buffer is fed from the net up its branch whose driver switches
-  # closest to a buffer's delay ahead of the mean at SS.
-  set count 0
-  set mean [dict get $means slow]
-  foreach run $runs {
-    lassign $run key members
-    lassign $key net_name late
-    set x 0
-    set y 0
-    foreach member $members {
-      lassign [[[lindex $member 0] getInst] getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-    }
-    set x [expr {$x / [llength $members]}]
-    set y [expr {$y / [llength $members]}]
-    set feed [$block findNet $net_name]
-    if {$late} {
-      set best 1.0
-      set driver [output_driver $feed]
-      set feed ""
-      while {[string match BUF* [[$driver getMaster] getName]]} {
-        set above [[$driver findITerm A] getNet]
-        if {[llength [$above getBTerms]]} {
-          break
-        }
-        set driver [output_driver $above]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-          break
-        }
-        set predicted [expr {[pin_latency [get_pins "[$driver getName]/Y"] $clock slow] + $buffer_delay}]
-        if {abs($predicted - $mean) < $best} {
-          set feed $above
-          set best [expr {abs($predicted - $mean)}]
-        }
-        if {$predicted < $mean} {
-          break
-        }
-      }
-      if {$feed eq ""} {
+  dict for {corner mean} $means {
+    set worst 0.0
+    set over 0
+    set count 0
+    dict for {pin corners} $latencies {
+      if {![dict exists $ports [get_full_name [$pin instance]]]} {
         continue
       }
+      incr count
+      set offset [expr {abs([dict get $corners $corner] - $mean) * 1e12}]
+      set worst [expr {max($worst, $offset)}]
+      if {$offset > 47.1} {
+        incr over
+      }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] "port_clock_${round}_$count"]
-    set port_net [odb::dbNet_create $block "port_clock_net_${round}_$count"]
-    $port_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $port_net
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr count
+    puts [format "cts: tree %s port registers up to %.1f ps from the mean %.1f ps, %d of %d over 47.1" \
+      $corner $worst [expr {$mean * 1e12}] $over $count]
   }
-  puts [format "cts: round %d, port registers of %s up to %.1f ps from the mean, %d leaf groups rebuffered" \
-    $round $clock [expr {$worst * 1e12}] $count]
-  return $count
+  set worst_slew 0.0
+  set slow_pins 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > 60} {
+      incr slow_pins
+    }
+  }
+  puts [format "cts: tree clock pin slew up to %.1f ps at SS, %d pins over 60" $worst_slew $slow_pins]
+  clock_report $::flow_dir/reports/cts_tree_clocks.txt
+  puts "cts: tree slack before repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
-# Balance the port registers of clk, then report them
-foreach round {1 2} {
-  if {![balance_port_registers clk 30e-12 $round]} {
-    break
-  }
-  estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_report.tcl]
+tree_report
+if {$::env(TREE_ONLY)} {
+  puts "cts: tree only, stopped after [expr {[clock seconds] - $start_time}] s"
+  exit
 }
-balance_port_registers clk 1.0 0
+
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -380,8 +476,10 @@ report_worst_slack -min -digits 1
 # The hold margin covers the gap between placement parasitics and extraction.
 # Setup repair works on the worst tenth of the failing endpoints, in a bounded
 # number of passes. Unbounded, it ran for an hour on the tokenizer loop
-# without moving the worst slack (run cts-1).
-repair_design
+# without moving the worst slack (run cts-1). Slew is repaired 10% inside
+# its limit, since routed slews came out up to 8 ps over 320 ps when the
+# repair stopped at the limit (runs/signoff-2.rst).
+repair_design -slew_margin 10 -cap_margin 10
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 5 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes 20 -verbose
 }
@@ -411,5 +509,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Report skew and insertion delay
-source [file join [file dirname [info script]] clock_report.tcl]
 clock_report $flow_dir/reports/cts_clocks.txt

@@ -38,7 +38,5 @@ puts "droute: $antenna_rounds antenna rounds"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $flow_dir/final.v
-puts "droute: wrote $flow_dir/final.odb after [expr {[clock seconds] - $start_time}] s"
+write_db $flow_dir/droute.odb
+puts "droute: wrote $flow_dir/droute.odb after [expr {[clock seconds] - $start_time}] s"

@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 puts "route: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/route_congestion_design.rpt
