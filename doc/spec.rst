@@ -525,34 +525,96 @@ keeps both the depth and the glitch activity low.
 Cell budget
 ===========
 
+The first plan estimated 47,500 synthesized cells and 50,000 placed. The
+synthesis of the frozen RTL, with ``LANES`` at its least value of 2, has
+80,387 cells, so the plan below is taken from that synthesis unit by unit
+(``build/base/reports/synth_cells_by_unit.txt`` of the base run). The estimate
+was wrong by unit, not by lane count.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
+     - Estimate
+     - Synthesized
+     - Flops
+     - Why it differs
    * - Ingress
      - 3,000
+     - 7,424
+     - 1,756
+     - 1,756 flops and 2,078 AO and OA cells, which the estimate gave no
+       breakdown of.
    * - Framing checker
      - 4,500
+     - 5,466
+     - 571
+     - Close to the estimate. The CRC32C over 16 bytes is 2,548 XOR cells.
    * - Tokenizer
      - 10,000
+     - 26,825
+     - 2,893
+     - The tokenizer is ungated, so every register holds through a
+       multiplexer (10,177 AO and OA cells), and the walk sizes the header
+       step at every window position (RTL freeze).
    * - Name matcher
      - 15,000
-   * - Value decoders (1,500 a lane, four lanes)
+     - 26,313
+     - 4,498
+     - The 64 x 64 matrix product and the key fold take 6,505 XOR cells,
+       beside 4,498 flops.
+   * - Value decoders
      - 6,500
+     - 2,495
+     - 158
+     - Two lanes instead of four.
    * - Scatter writer
      - 6,500
+     - 10,257
+     - 2,239
+     - 2,239 flops and 2,828 AO and OA cells, mostly the combining
+       registers of the eight banks.
    * - Register port
      - 2,000
+     - 1,182
+     - 292
+     - Smaller than estimated.
+   * - Synchronizers and top
+     - 0
+     - 33
+     - 8
+     -
    * - Synthesized
      - 47,500
-   * - Hold buffers at macro inputs, scan-shift hold buffers, clock tree
-     - 10,000
+     - 80,387
+     - 12,417
+     -
 
-Every cell count is an estimate until the first synthesis. The hold buffers
-and the clock tree are added after synthesis, so ``LANES`` is chosen from the
-first synthesis to bring the placed count nearest 50,000.
+The placed count adds what the flow inserts. The plan neither pads nor cuts
+function to meet a count.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Placed item
+     - Cells (plan)
+   * - Synthesized cells
+     - 80,400
+   * - Tap cells
+     - 7,900
+   * - Placement repair buffers and resizing
+     - 8,000
+   * - Clock tree buffers and leaf clock gates
+     - 600
+   * - Hold buffers (macro inputs, leaf changes on the chains, data paths)
+     - 3,100
+   * - Placed cells
+     - 100,000
+
+The final report holds the routed design to 100,000 placed cells within 10%.
+Hold and clock buffers beyond the tree's needs are not part of the plan. The
+former tree added about 9,600 hold buffers (``runs/cts-3.rst``), the kept one
+3,922 at the tree stage (``runs/cts-4.rst``).
 
 Throughput
 ==========

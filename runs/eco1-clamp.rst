@@ -18,7 +18,7 @@ costs the loop, and so how large the reserve has to be.
 The change on the copy
 ======================
 
-The copy is ``experiments/eco1_clamp/rp_tokenizer.sv``. Its ports are those of
+The copy was ``experiments/eco1_clamp/rp_tokenizer.sv``, which has since become the ECO 1 patch in ``eco/eco1/rtl.patch`` and is no longer in the repository. Its ports are those of
 ``rtl/rp_tokenizer.sv``, and ``rtl/`` is not changed. It follows the ECO 1 rule
 of the interface guide (``doc/interface.rst``, Late changes).
 
@@ -46,9 +46,10 @@ push data, as the copy does, so that the stack keeps its enables.
 How to repeat it
 ================
 
-Run the timing and the bench from the repository root. Give the placed
-database of the base to compare the loop with real placement (here a copy of
-run place-4's ``place.odb``)::
+The scripts of this run were removed with ``experiments/`` once the clamp
+became the ECO 1 patch, so the run can only be repeated from the commit
+before that removal. There, from the repository root, with the placed
+database of the base (here a copy of run place-4's ``place.odb``)::
 
   PLACED_DB=build/base/place.odb experiments/eco1_clamp/run.sh
   experiments/eco1_clamp/bench.sh
