@@ -254,6 +254,39 @@ placement, and the sign-off command's figure for the routed runs.
      - 13,508
      - 100,580
      - signoff-2.rst
+   * - place-8
+     - as place-7, new power grid (flow 8122dfd)
+     - placement
+     - -6.0
+     - -17.1
+     - not read
+     - not run
+     - not run
+     - 11,872
+     - 81,224
+     - cts-4.rst
+   * - cts-4
+     - as place-8, tree built from the sinks
+     - clock tree with repair
+     - +4.6
+     - 0.0
+     - +9.0 (FF)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts-4.rst
+   * - route-4
+     - as place-8
+     - global routing with repair
+     - -6.1
+     - -43.3
+     - +14.5 (FF)
+     - 0
+     - not run
+     - not read
+     - not read
+     - route-4.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
