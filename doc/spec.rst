@@ -297,10 +297,32 @@ faces no macro pin and carries only cell rows and straps, so the height holds.
 The outline is fixed at RTL freeze and never grows.
 
 The first synthesis gave 10,575 um2 of cells on the scan netlist, well above
-the estimate, so the flow sizes the outline from that figure. With the same
-macros and a margin between die and core, the die is 380.16 x 190.08 um and
-the L-shaped core 51,751 um2 at 45.9% utilization (run place-2 in runs/). The
-core is 185.8 um high, so two stacked banks fit with room to spare.
+the estimate, so until RTL freeze the flow sized the outline from the
+netlist. The frozen netlist (commit 76e444c) has 11,481 um2 of cells on the
+scan netlist and 13,202 um2 of macros, 24,683 um2 in all. At 46% that needs an
+L core of 53,659 um2. With the core inset 2.16 um from the die, an L of height
+*H* has a core of 1.5 *H*\ :sup:`2` - 6 (2.16) *H* + 4 (2.16)\ :sup:`2`, so
+*H* is 193.47 um, which rounds up to 359 rows of 0.54 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fixed value (um)
+   * - Die
+     - 387.72 x 193.86, 75,163.4 um2 with the notch
+   * - Core
+     - 2.16, 2.16 to 385.56, 191.70
+   * - Notch corner of the core
+     - 191.70, 94.77
+   * - Notch of the die
+     - from 193.86, 96.93 to the northeast corner
+
+The L core is 53,879 um2, at 45.8% on the frozen netlist. These numbers are
+fixed in ``flow/floorplan.tcl`` and held by ``flow/check_floorplan.tcl``, which
+refuses any other die. A later change of the netlist moves the utilization,
+never the outline. Two stacked banks need 170.0 um of the 189.5 um core
+height.
 
 The die is rectilinear (six points) if every stage accepts it. The detailed
 placer refused cells beside the inner corner of a six-point die (DPL-0004), so
