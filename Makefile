@@ -118,15 +118,18 @@ $(FLOW_DIR)/congestion.png: flow/congestion_map.py $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/droute.odb: flow/droute.tcl flow/platform.tcl $(FLOW_DIR)/route.odb
 	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error'
 
-# Mend the last misses on the routed database, then fill and write it
+# Mend the last misses on the routed database by cells of the same footprint
 # The margins sit just inside the sign-off limits. A round with nothing to
 # mend writes the routed database unchanged.
 CLOSURE_SETUP_MARGIN ?= 3
 CLOSURE_HOLD_MARGIN ?= 5
 export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN
 
-$(FLOW_DIR)/final.odb: flow/closure.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/droute.odb
-	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 | tee $(LOGS)/closure.log | grep -E '^closure:|^worst|DRT-0199|ERROR|^Error'
+$(FLOW_DIR)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/droute.odb
+	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 | tee $(LOGS)/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
+
+$(FLOW_DIR)/final.odb: flow/closure_apply.tcl flow/platform.tcl $(FLOW_DIR)/closure_swaps.txt
+	$(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 | tee $(LOGS)/closure_apply.log | grep -E '^closure:|ERROR|^Error'
 
 # Stream the GDS with a run-time technology file whose LEF paths count from the DEF's folder
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -22,126 +22,116 @@ puts "closure: routed timing before the round"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Count what the round has to mend
-# The margins match the sign-off limits with a little room, so a clean
-# routed design passes through with no edit at all.
-set hold_margin $::env(CLOSURE_HOLD_MARGIN)
-set setup_margin $::env(CLOSURE_SETUP_MARGIN)
+# Return the worst slack over every path group
 proc worst_slack {delay} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1]
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
   if {![llength $paths]} {
     error "closure: no $delay path to judge"
   }
-  return [get_property [lindex $paths 0] slack]
-}
-set setup_worst [worst_slack max]
-set hold_worst [worst_slack min]
-set setup_misses [expr {$setup_worst < $setup_margin}]
-set hold_misses [expr {$hold_worst < $hold_margin}]
-puts [format "closure: setup %.1f ps against a %s ps margin, hold %.1f ps against a %s ps margin" \
-  $setup_worst $setup_margin $hold_worst $hold_margin]
-
-# Record each net's pins and each cell's place before the edits
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-  }
-  return [lsort $pins]
-}
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before [$net getName] [net_signature $net]
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
 }
 
-# Mend the misses with every routed cell locked
-# Only new and resized cells then move. Setup is mended first, on the worst
-# tenth of its misses, and hold after it at FF.
-remove_fillers
+# Record every cell's master before the round
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set hold_margin $::env(CLOSURE_HOLD_MARGIN)
+set setup_margin $::env(CLOSURE_SETUP_MARGIN)
+puts [format "closure: setup %.1f ps and hold %.1f ps against margins of %s and %s ps" \
+  [worst_slack max] [worst_slack min] $setup_margin $hold_margin]
+
+# Start the router's incremental mode
+# Every master swap calls back into the global router, which crashes on a
+# database it has not routed in this session (a signal in addDirtyNet).
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-repair_design -slew_margin 5 -cap_margin 5
-if {$setup_misses} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes 10 -verbose
-}
-if {$hold_misses} {
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 0.5 -max_passes 10 -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
+
+# Return a master's Vt twin one step slower or faster, or an empty name
+proc vt_twin {master_name direction} {
+  set steps [expr {$direction eq "slower" ? {_SL _L _L _R} : {_R _L _L _SL}}]
+  foreach {from to} $steps {
+    if {[string match *_ASAP7_75t$from $master_name]} {
+      set twin [[ord::get_db] findMaster [string range $master_name 0 end-[string length $from]]$to]
+      return [expr {$twin eq "NULL" ? "" : [$twin getName]}]
     }
-    puts "closure: hold repair stopped at its buffer bound"
   }
+  return ""
 }
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+
+# Swap cells along each failing path to their Vt twins
+# A Vt twin has the footprint and pins of its cell, so the routed wires stay
+# as they are. Setup paths take faster twins while the cell's own hold slack
+# keeps a guard, and hold paths take slower twins while its setup slack keeps
+# one. At most two cells of a path change in a round.
+proc vt_round {delay margin direction guard_delay guard} {
+  set block [ord::get_db_block]
+  set swapped {}
+  set paths {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $margin -sort_by_slack \
+                  -group_path_count 500 -endpoint_path_count 1] {
+    lappend paths [lmap point [lrange [lreverse [get_property $path points]] 1 end] {
+      get_property $point pin
+    }]
+  }
+
+  # Swap only once every path is read, since a swap frees the paths found
+  foreach pins $paths {
+    set changed 0
+    foreach pin $pins {
+      if {$changed == 2 || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set twin [vt_twin [get_property $cell ref_name] $direction]
+      if {$twin eq "" || [dict exists $swapped $name] || [get_property $pin slack_$guard_delay] < $guard} {
+        continue
+      }
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
+      dict set swapped $name 1
+      incr changed
+    }
+  }
+  return [dict size $swapped]
+}
+
+# Mend setup, then hold
+foreach {delay margin direction guard_delay guard} [list max $setup_margin faster min 20.0 min $hold_margin slower max 15.0] {
+  for {set round 1} {$round <= 4 && [worst_slack $delay] < $margin} {incr round} {
+    set count [vt_round $delay $margin $direction $guard_delay $guard]
+    puts [format "closure: %s round %d, %d cells %s, setup %.1f ps, hold %.1f ps" \
+      [expr {$delay eq "max" ? "setup" : "hold"}] $round $count $direction [worst_slack max] [worst_slack min]]
+    if {!$count} {
+      break
+    }
   }
 }
 
-# Drop the wires of every net whose pins changed or moved
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+# Check that every change kept its footprint, and write the changes
+set changes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "closure: $name is new, which the round does not allow"
+  }
+  set before [[ord::get_db] findMaster [dict get $masters_before $name]]
+  set master [$inst getMaster]
+  if {[$master getName] eq [$before getName]} {
     continue
   }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-    continue
+  if {[$master getWidth] != [$before getWidth] || [$master getHeight] != [$before getHeight]} {
+    error "closure: $name went from [$before getName] to [$master getName], which changes its footprint"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
+  lappend changes [list $name [$master getName]]
 }
-puts "closure: $changed nets changed after [expr {[clock seconds] - $start_time}] s"
-
-# Route the changed nets again
-global_route -end_incremental -congestion_report_file $flow_dir/reports/closure_congestion.rpt
-if {$changed} {
-  detailed_route -output_drc $flow_dir/reports/closure_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+set handle [open $flow_dir/closure_swaps.txt w]
+foreach change $changes {
+  puts $handle $change
 }
-
-# Fill the rows again and connect the supplies
-set fill_masters {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  foreach tag {L R SL} {
-    lappend fill_masters ${cell}_ASAP7_75t_${tag}
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# Write the final database before extraction, which drops the router's patches
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $flow_dir/final.v
-puts "closure: wrote $flow_dir/final.odb after [expr {[clock seconds] - $start_time}] s"
-
-# Report the routed timing after the round
-if {$changed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/final.spef
-  foreach corner $corners {
-    read_spef -corner $corner $flow_dir/final.spef
-  }
-}
-puts "closure: routed timing after the round"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+close $handle
+puts [format "closure: %d cells changed Vt, setup %.1f ps, hold %.1f ps after %d s" \
+  [llength $changes] [worst_slack max] [worst_slack min] [expr {[clock seconds] - $start_time}]]
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1 > $flow_dir/reports/closure_timing.txt
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1 >> $flow_dir/reports/closure_timing.txt
