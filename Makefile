@@ -123,7 +123,8 @@ $(FLOW_DIR)/droute.odb: flow/droute.tcl flow/platform.tcl $(FLOW_DIR)/route.odb
 # mend writes the routed database unchanged.
 CLOSURE_SETUP_MARGIN ?= 3
 CLOSURE_HOLD_MARGIN ?= 5
-export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN
+CLOSURE_SLEW_PS ?= 300
+export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN CLOSURE_SLEW_PS
 
 $(FLOW_DIR)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/droute.odb
 	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 | tee $(LOGS)/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
@@ -240,7 +241,7 @@ ci:
 SIGNOFF_OUT ?= build/signoff_full
 
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log1 | tee $(LOGS)/signoff.log
 
 # Report the targets that the command does not measure; a miss must be listed as pending
 final-report: $(FLOW_DIR)/final.odb
@@ -278,7 +279,8 @@ four-state-bad: $(FLOW_DIR)/final.odb
 
 signoff:
 	@passed=0; failed=0; \
-	for step in signoff-run final-report final-report-bad scan-shift scan-shift-bad four-state four-state-bad; do \
+	for step in signoff-run final-report final-report-bad scan-shift scan-shift-bad four-state four-state-bad \
+	    handoff-base pin-order-check-base pin-order-check-bad; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
@@ -289,5 +291,5 @@ signoff:
 clean:
 	rm -rf $(FLOW_DIR)
 
-# Late-change revisions on patched copies of the sources
-include eco/eco1.mk eco/eco2.mk
+# Late-change revisions on patched copies of the sources, and hand-off views
+include eco/eco1.mk eco/eco2.mk flow/handoff.mk
