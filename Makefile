@@ -241,7 +241,7 @@ ci:
 SIGNOFF_OUT ?= build/signoff_full
 
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log1 | tee $(LOGS)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
 
 # Report the targets that the command does not measure; a miss must be listed as pending
 final-report: $(FLOW_DIR)/final.odb
