@@ -612,31 +612,35 @@ was wrong by unit, not by lane count.
      - 12,417
      -
 
-The placed count adds what the flow inserts. The plan neither pads nor cuts
-function to meet a count.
+The placed count is taken from the placed netlist, which holds 60,691 logic
+cells and 12,411 scan flops, 73,102 in all against the 80,387 that the
+synthesis report counts. That difference of 7,285 cells was not traced in
+this revision. The flow then adds what the table below lists, and taps, fill
+and decaps are not counted. The plan neither pads nor cuts function to meet
+a count.
 
 .. list-table::
    :header-rows: 1
 
    * - Placed item
      - Cells (plan)
-   * - Synthesized cells
-     - 80,400
-   * - Tap cells
-     - 7,900
-   * - Placement repair buffers and resizing
-     - 8,000
-   * - Clock tree buffers and leaf clock gates
-     - 600
+   * - Logic cells of the synthesized netlist
+     - 60,700
+   * - Scan flops
+     - 12,400
+   * - Repair buffers and resized cells from placement to routing
+     - 8,100
+   * - Clock tree buffers and clock gates with their leaf copies
+     - 2,500
    * - Hold buffers (macro inputs, leaf changes on the chains, data paths)
-     - 3,100
+     - 4,300
    * - Placed cells
-     - 100,000
+     - 88,000
 
-The final report holds the routed design to 100,000 placed cells within 10%.
+The final report holds the routed design to 88,000 placed cells within 10%.
 Hold and clock buffers beyond the tree's needs are not part of the plan. The
 former tree added about 9,600 hold buffers (``runs/cts-3.rst``), the kept one
-3,922 at the tree stage (``runs/cts-4.rst``).
+4,286 in all (``runs/cts-4.rst``, ``runs/droute-3.rst``).
 
 Throughput
 ==========

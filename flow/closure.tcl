@@ -49,6 +49,9 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
 
 # Return a master's Vt twin one step slower or faster, or an empty name
+# The delay cell HB2xp67 has the size of BUFx2, but its narrower output pin
+# left a routed wire open and its wider input pin shorted another
+# (runs/signoff-4.rst), so only true Vt twins serve.
 proc vt_twin {master_name direction} {
   set steps [expr {$direction eq "slower" ? {_SL _L _L _R} : {_R _L _L _SL}}]
   foreach {from to} $steps {
@@ -96,6 +99,30 @@ proc vt_round {delay margin direction guard_delay guard} {
   }
   return [dict size $swapped]
 }
+
+# Strengthen the drivers of slow pins
+# The electrical check holds every pin to 320 ps at SS. A faster Vt twin of
+# the driver drives harder with the same footprint.
+set slow_pins 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $::env(CLOSURE_SLEW_PS)} {
+    continue
+  }
+  incr slow_pins
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set twin [vt_twin [get_property $cell ref_name] faster]
+    if {$twin ne "" && [get_property $driver slack_min] >= 20.0} {
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
+      puts [format "closure: %s at %.1f ps, driver %s now %s" [get_full_name $pin] $slew [get_full_name $cell] $twin]
+    }
+  }
+}
+puts "closure: $slow_pins pins over $::env(CLOSURE_SLEW_PS) ps of slew at SS"
 
 # Mend setup, then hold
 foreach {delay margin direction guard_delay guard} [list max $setup_margin faster min 20.0 min $hold_margin slower max 15.0] {

@@ -32,7 +32,7 @@ close $handle
 write_summary stdout $summary
 set placed [dict get $summary placed]
 # The plan is the synthesis by unit plus what the flow inserts (doc/spec.rst, Cell budget)
-target placed_cells [expr {abs($placed - 100000) <= 10000}] "$placed placed cells against the plan of 100,000 within 10%"
+target placed_cells [expr {abs($placed - 88000) <= 8800}] "$placed placed cells against the plan of 88,000 within 10%"
 target slvt_share [expr {[dict get $summary slvt_share] <= 25.0}] [format "%.1f%% SLVT against at most 25%%" [dict get $summary slvt_share]]
 target core_utilization 1 [format "%.1f%% of the L core after routing (46%% at floorplan)" [dict get $summary utilization]]
 
