@@ -136,6 +136,40 @@ foreach {delay margin direction guard_delay guard} [list max $setup_margin faste
   }
 }
 
+# Try the capturing flop's Vt twins on what hold misses remain
+# A flop's hold time differs between its Vt twins by a few ps, in either
+# direction with the edge and the slews, so each twin is tried and kept only
+# where it helps the endpoint without making the worst hold slack worse.
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
+                -group_path_count 50 -endpoint_path_count 1] {
+  lappend hold_endpoints [get_property $path endpoint]
+}
+foreach pin [expr {[info exists hold_endpoints] ? $hold_endpoints : {}}] {
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_slack [get_property $pin slack_min]
+  set worst_before [worst_slack min]
+  foreach direction {faster slower} {
+    set twin [vt_twin $original $direction]
+    if {$twin eq ""} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set slack [get_property $pin slack_min]
+    if {$slack > $best_slack && [worst_slack min] >= min($worst_before, $slack) && [worst_slack max] >= 0.0} {
+      set best $twin
+      set best_slack $slack
+    }
+    $inst swapMaster [[ord::get_db] findMaster $original]
+  }
+  if {$best ne $original} {
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts [format "closure: %s now %s, hold %.1f ps" [get_full_name $pin] $best $best_slack]
+  }
+}
+
 # Check that every change kept its footprint, and write the changes
 set changes {}
 foreach inst [$block getInsts] {

@@ -287,6 +287,50 @@ placement, and the sign-off command's figure for the routed runs.
      - not read
      - not read
      - route-4.rst
+   * - droute-3
+     - as place-8
+     - detailed routing, closure round, fill, GDS
+     - +3.6 (sign-off)
+     - 0.0 (sign-off)
+     - -0.83 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 12,550
+     - 88,052
+     - droute-3.rst
+   * - signoff-4
+     - as place-8
+     - every sign-off group on droute-3, FAIL on stale pending rows
+     - +3.6
+     - 0.0
+     - -0.83 (FF)
+     - 0
+     - pass
+     - 12,550
+     - 88,052
+     - signoff-4.rst
+   * - signoff-5
+     - as place-8
+     - delay-cell closure round, stopped after LVS found an open and a short
+     - not read
+     - not read
+     - -16.0 (FF)
+     - 0
+     - LVS fail
+     - not read
+     - 88,052
+     - signoff-4.rst
+   * - signoff-6
+     - as place-8
+     - every sign-off group on droute-3 with the committed round, SIGNOFF OPEN
+     - +3.6
+     - 0.0
+     - -0.83 (FF)
+     - 0
+     - pass
+     - 12,550
+     - 88,052
+     - signoff-4.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
