@@ -82,7 +82,8 @@ router's incremental mode was started in the session. ::
 What failed or went unchecked
 =============================
 
-The round left the last hold miss of -1.7 ps, since no cell on its path had a
-slower twin with 15 ps of setup to spare. A buffer there needs the
-incremental route that failed above. The sign-off run judges both figures on
-its own extraction.
+The round as first run left the last hold miss of -1.7 ps, since no cell on
+its path had a slower twin with 15 ps of setup to spare. A buffer there needs
+the incremental route that failed above. The round then gained a slew rule
+and a rule that tries the capturing flop's Vt twins, which closed that
+endpoint (``runs/signoff-4.rst``).

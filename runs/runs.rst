@@ -300,7 +300,7 @@ placement, and the sign-off command's figure for the routed runs.
      - droute-3.rst
    * - signoff-4
      - as place-8
-     - every sign-off group on droute-3, FAIL on stale pending rows
+     - every sign-off group on droute-3, FAIL on stale pending rows, open slack and electrical
      - +3.6
      - 0.0
      - -0.83 (FF)
@@ -322,10 +322,32 @@ placement, and the sign-off command's figure for the routed runs.
      - signoff-4.rst
    * - signoff-6
      - as place-8
-     - every sign-off group on droute-3 with the committed round, SIGNOFF OPEN
+     - slew-driver closure round, stopped after timing, electrical and LVS
      - +3.6
      - 0.0
      - -0.83 (FF)
+     - 0
+     - LVS pass
+     - 12,550
+     - 88,052
+     - signoff-4.rst
+   * - signoff-7
+     - as place-8
+     - flop-twin closure round, stopped when slack failed only on its stale pending row
+     - +3.6
+     - 0.0
+     - met
+     - 0
+     - LVS pass
+     - 12,550
+     - 88,052
+     - signoff-4.rst
+   * - signoff-8
+     - as place-8
+     - every sign-off group on droute-3, SIGNOFF OPEN on electrical only
+     - +3.6
+     - 0.0
+     - +2.8 (FF)
      - 0
      - pass
      - 12,550

@@ -1,5 +1,5 @@
 ==================================================
-Runs signoff-4 to signoff-6: sign-off of droute-3
+Runs signoff-4 to signoff-8: sign-off of droute-3
 ==================================================
 
 These runs signed off the routed design of run droute-3 (RTL of commit
@@ -25,30 +25,49 @@ new input shape. ::
 
 The run was stopped, and the round went back to true Vt twins only.
 
-signoff-6 read the round as committed: 17 cells changed, setup and hold
-swaps as in signoff-4, and five slow drivers moved to their faster twin. It
-ends SIGNOFF OPEN on the same two items, by less than 1 ps of hold and 3.8 ps
-of slew. ::
+signoff-6 read a round of 17 cells: the setup and hold swaps of signoff-4
+and five slow drivers moved to their faster twin. It was stopped once its
+timing, electrical and LVS groups had reported, when the next round was
+ready. The slow pin had fallen from 340.2 to 323.8 ps, and the hold endpoint
+stayed at -0.83 ps, on a path whose only cell between port and flop is an
+input buffer already at RVT. ::
 
   fail hold/func/FF: -0.000829 ns (at least 0), scan_in[10] to u_matcher.g_matrix[94].stored[1]$_DFF_P_/SI; 1 of 26448 endpoints miss
   fail slew/func/SS: 1 pins over; worst u_ingress.pin_data[21]$_DFF_P_/D 0.3238 ns (at most 0.32)
+
+A flop's hold time and clock pin differ between its Vt twins by a few ps,
+in either direction with the edge and the slews, so the round now tries the
+capturing flop's twins and keeps the one that helps the endpoint without
+making the worst hold or setup slack worse. It moved two flops to RVT, 19 cells in all, and
+its own extraction read +1.9 ps of hold. signoff-7 on that database passed
+every timing check and was stopped when the slack group failed only on its
+pending row, which no longer had anything to hold. signoff-8 is the run of
+record with that row removed.
+
+signoff-8 ends SIGNOFF OPEN with 27 groups passed and one item open, the
+slow pin. ::
+
+  pass setup/func/SS: 0.003574 ns (at least 0), u_regs.matrix_half$_DFF_P_/QN to u_matcher.matrix_rdata[0]$_DFF_P_/D
+  pass hold/func/FF: 0.002778 ns (at least 0), scan_in[10] to u_matcher.g_matrix[94].stored[1]$_DFF_P_/SI
+  fail slew/func/SS: 1 pins over; worst u_ingress.pin_data[21]$_DFF_P_/D 0.3238 ns (at most 0.32)
   pass drop/VDD: 1.0053 % (at most 2), 7.04 mV at u_ingress.u_fifo_lo.u_macro (381.38, 78.096)
   pass drop/VSS: 0.96657 % (at most 2), 6.77 mV at u_ingress.u_fifo_lo.u_macro (381.38, 77.712)
-  pass port_skew/func/SS/clk: 0.02722 ns (at most 0.047055), u_scatter.drop_pulse$_SDFF_PP0_/CLK at 0.328, mean 0.3007; 0 of 321 port registers over
+  pass port_skew/func/SS/clk: 0.02722 ns (at most 0.047055), 0 of 321 port registers over
   pass slew/func/TT: 44.612 ps (at most 60), u_regs.record_count[15]$_SDFF_PP0_/CLK; 0 of 12416 pins over
+  SIGNOFF OPEN knysna_rp-base (not signed off): 27 passed; open: electrical
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - signoff-3 (droute-2, former tree and grid)
-     - signoff-6 (droute-3)
+     - signoff-8 (droute-3)
    * - Setup WNS at SS, ``func`` (ps)
      - -60.8, 435 endpoints
      - +3.6
    * - Hold WNS at FF (ps)
      - -56.0, 26 endpoints
-     - -0.83, 1 endpoint
+     - +2.8
    * - Port registers from the mean at SS (ps)
      - 66.7, 109 of 321 over 47.1
      - 27.2, none over
@@ -69,32 +88,29 @@ of slew. ::
      - 12,550
    * - Verdict
      - SIGNOFF OPEN, 4 groups
-     - SIGNOFF OPEN, slack and electrical
+     - SIGNOFF OPEN, electrical
 
-The two misses and the attempts
-===============================
+The last miss and the attempts
+==============================
 
-Both misses need a cell or a wire where the routed design has none, and
-three attempts to add one on the routed database failed.
+The slow pin needs a buffer where the routed design has none, and three
+attempts to add cells on the routed database failed.
 
 1. An incremental global and detailed route around new buffers in the
    session that held both corners' parasitics ran out of the machine's 48 GB.
 2. The same edits routed in a second session made the router read every
    existing wire as an obstacle (2,281,140 violations halfway through its
    first pass).
-3. A Vt round mends setup and most of hold, but the hold path from
-   ``scan_in[10]`` runs through one input buffer already at RVT, and the slow
-   pin's driver is already SLVT. The delay-cell swap of signoff-5 broke the
-   routing.
+3. The Vt round moved the pin's driver, the record input's port buffer, to
+   SLVT, which took the pin from 340.2 to 323.8 ps. No stronger cell has its
+   footprint. The delay-cell swap of signoff-5 showed that a cell of the same
+   size but other pin shapes breaks the routing.
 
-Their causes lie before routing. The hold path starts at a chain's first
-flop, which the leaf re-ordering after the tree chose from a gated leaf 24
-ps later than the mean, so the scan input's zero minimum delay has no margin.
-The slow pin is a record input whose port buffer sits at the notch edge and
-drives a long wire to ``u_ingress.pin_data[21]``, which the placement repair,
-unlike the tree and global-route repairs, still fixes only to the limit.
-Both are for the next rebuild: a first flop on an ungated leaf for each
-chain, and slew margin at placement.
+The cause lies before routing. The port buffer sits at the notch edge and
+drives a long wire to ``u_ingress.pin_data[21]``. The tree and global-route
+repairs work 10% inside the slew limit, but on estimated wires, and the
+placement repair still works to the limit. The next rebuild should repair
+slew with margin at placement.
 
 What went unchecked
 ===================

@@ -10,10 +10,10 @@ knysna_rp-base,core_area_um2,72669.6
 knysna_rp-base,die_area_um2,75163.4
 knysna_rp-base,excepted_endpoints,279
 knysna_rp-base,exceptions,13
-knysna_rp-base,hold_slack_ns,-0.000829
+knysna_rp-base,hold_slack_ns,0.002778
 knysna_rp-base,max_delays_ns,10.9411
 knysna_rp-base,period_ns,0.9411
-knysna_rp-base,power_mw,105.309
+knysna_rp-base,power_mw,105.31
 knysna_rp-base,setup_slack_ns,0.003574
 knysna_rp-base,synth_cells,79983
 knysna_rp-base,timed_endpoints,53320
