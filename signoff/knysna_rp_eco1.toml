@@ -16,14 +16,20 @@ synth = "build/$revision/synth.v"
 odb = "build/$revision/final.odb"
 gds = "build/$revision/final.gds"
 
-# the ECO is a script on the routed base
-# Logic, placement and the clock tree's sinks change with the clamp, so only the
-# ports, pins, outline and the supply layers above the signal layers are frozen.
+# the routed base that the ECO 1 script starts from
+# The script places new cells among locked ones and routes them on M2 to M7,
+# so the ports, pins, outline, the supply layers above the signal layers and
+# every clock tree cell stay as they were. The clamp's new flops join existing
+# clock leaves, and the flops of the removed overrun check leave theirs.
 [frozen]
 start = "build/base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "ECO 1 adds and resizes cells and reroutes signals on M1 to M7, and it keeps the ports, the pin shapes and order, the outline and the M8 and M9 mesh with its vias as routed"
+except = ["u_tokenizer.level_clamped*", "u_tokenizer.cut_pending*", "u_tokenizer.feature_truncated*",
+          "u_tokenizer.flag_truncated*", "u_tokenizer.check_overrun*", "u_scatter.b_count_value[13]*",
+          "u_scatter.pend_value[13]*", "u_tokenizer.check_length*", "u_tokenizer.check_parent*",
+          "u_tokenizer.check_big*", "u_tokenizer.flag_overrun*"]
+reason = "ECO 1 adds the 13 flops of the clamp, the truncated flags and the fourteenth count bit on existing clock leaves, and removes the 50 flops of the overrun check that ran a cycle after the push. No clock tree cell is added, moved or resized."
 
 # at most 2% of the instances move
 [[goal]]

@@ -39,14 +39,16 @@ name = "fakeregfile_128x64"
 model = ["build/$revision/src/rtl/macros/fakeregfile_128x64.v"]
 
 # the routed ECO 1 database that the ECO 2 script starts from
-# The clock tree, pins, outline and the supply layers above the signal layers
-# stay as they are. The count flops are new sinks on existing clock leaves.
+# The script places new cells among locked ones and routes them on M2 to M7,
+# so the ports, pins, outline, the supply layers above the signal layers and
+# every clock tree cell stay as they were. The count's flops, and the two
+# pulse flops that feed it, join existing clock leaves.
 [frozen]
 start = "build/eco1/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_regs.unmatched_count*"]
-reason = "the 16 flops of UNMATCHED_COUNT are added to existing clock leaves, and nothing else of the tree changes"
+except = ["u_regs.unmatched_count*", "u_matcher.unmatched_pulse*", "u_tokenizer.kind_mismatch_pulse*"]
+reason = "ECO 2 adds the 16 flops of UNMATCHED_COUNT and the matcher's and tokenizer's pulse flops that count an unmatched name on existing clock leaves. Synthesis of the frozen RTL removed both pulse flops, because nothing read them. No clock tree cell is added, moved or resized."
 
 # at most 2% of the 92,689 cells placed in the base, taps aside, move
 [[goal]]

@@ -1,0 +1,668 @@
+# Knysna-RP ECO on a routed database
+
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] eco_cones.tcl]
+set start_time [clock seconds]
+set revision [file tail $flow_dir]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Load the start database
+load_design $::env(ECO_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set routed [grt::have_detailed_routes]
+puts "eco: $revision starts from $::env(ECO_START), [expr {$routed ? {routed} : {placed only}}]"
+
+# Read the constraints against the built tree
+# A placed start has no tree yet, so its clocks stay ideal.
+set ::clock_tree_built $routed
+read_sdc $::env(SDC_FILE)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+
+# Extract the routed wires, or estimate them on a placed start
+if {$routed} {
+  define_process_corner -ext_model_index 0 typical
+}
+proc load_parasitics {routed corners path} {
+  if {$routed} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $path
+    foreach corner $corners {
+      read_spef -corner $corner $path
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Report the tokenizer loop at the slow corner
+proc loop_slack {} {
+  set paths [find_timing_paths -path_delay max -corner slow -from [get_cells u_tokenizer.cursor_select*] \
+    -to [get_cells u_tokenizer.level_remaining*] -group_path_count 1]
+  if {![llength $paths]} {
+    error "eco: no path from u_tokenizer.cursor_select to u_tokenizer.level_remaining"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Measure the loop and the design before the change
+load_parasitics $routed $corners $flow_dir/start.spef
+set loop_before [loop_slack]
+set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco: before the change, tokenizer loop %.1f ps, worst setup %.1f ps at SS" $loop_before $worst_before]
+report_checks -path_delay max -corner slow -from [get_cells u_tokenizer.cursor_select*] \
+  -to [get_cells u_tokenizer.level_remaining*] -fields {fanout cap slew} -digits 1 > $reports/eco_loop_before.txt
+
+# Record every instance's place and size before the change
+array set start_place {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(FILLER|DECAP)} $master_name]} {
+    set start_place([$inst getName]) [list {*}[$inst getLocation] $master_name]
+  }
+}
+
+# Record each net's pins and their places before the change
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+  }
+  return [lsort $pins]
+}
+array set start_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set start_nets([$net getName]) [net_signature $net]
+  }
+}
+
+# Remove the fill
+remove_fillers
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Read both netlists
+source $flow_dir/synth_table.tcl
+eco::read_block old
+eco::register_clocks old
+eco::register_clocks new
+array set eco::old_registers {}
+array set new_registers {}
+foreach inst [array names eco::old_master] {
+  if {[eco::kind $eco::old_master($inst)] eq "register" && [regexp {^(DFF|SDF)} $eco::old_master($inst)]} {
+    set eco::old_registers([eco::register_key $inst]) $inst
+  }
+}
+foreach inst [array names eco::new_master] {
+  if {[eco::kind $eco::new_master($inst)] eq "register"} {
+    set new_registers([eco::register_key $inst]) $inst
+  }
+}
+
+# Compare registers by name
+set added_registers {}
+set removed_registers {}
+foreach key [array names new_registers] {
+  if {![info exists eco::old_registers($key)]} {
+    lappend added_registers $key
+  }
+}
+foreach key [array names eco::old_registers] {
+  if {![info exists new_registers($key)]} {
+    lappend removed_registers $key
+  }
+}
+set added_registers [lsort $added_registers]
+set removed_registers [lsort $removed_registers]
+puts "eco: [array size new_registers] registers in the new netlist, [llength $added_registers] added, [llength $removed_registers] removed"
+
+# Check that the scan flops kept the synthesized names
+# The base flow's scan swap keeps each flop's name, so nearly every start
+# register must be found in the new netlist. A low count means that the two
+# netlists were named differently, and nothing below would be right.
+set matched [expr {[array size eco::old_registers] - [llength $removed_registers]}]
+if {$matched < 0.95 * [array size eco::old_registers]} {
+  error "eco: only $matched of [array size eco::old_registers] start registers are named in the new netlist"
+}
+
+# Find which nets of the two netlists are equal
+# Both netlists are written as logic between the same leaves, registers by
+# name, and ABC's equivalence classes then show which endpoints changed and
+# which start nets the new cones can reuse.
+eco::write_blif old $flow_dir/eco_old.blif
+eco::write_blif new $flow_dir/eco_new.blif
+set unproved [eco::prove $flow_dir/eco_old.blif $flow_dir/eco_new.blif $flow_dir/eco_classes.txt]
+eco::read_classes start $flow_dir/eco_classes.txt
+puts "eco: equivalence classes read after [expr {[clock seconds] - $start_time}] s, $unproved proofs given up"
+
+# Compare the endpoints' functions
+set old_points [eco::endpoints old]
+set new_points [eco::endpoints new]
+set changed_points {}
+dict for {key point} $new_points {
+  set net [lindex $point 3]
+  if {![dict exists $old_points $key] || ![eco::same start $net old [lindex [dict get $old_points $key] 3]]} {
+    lappend changed_points $key
+  }
+}
+puts "eco: [dict size $new_points] endpoints compared, [llength $changed_points] changed or new"
+
+# Compare each clock gate's enable with the new netlist's gate of its registers
+# A register that moves to another gate or loses its gate would change the
+# clock tree, which the ECO must not do.
+array set gate_of {}
+foreach key [array names eco::old_registers] {
+  if {![info exists new_registers($key)]} {
+    continue
+  }
+  set old_source $eco::old_clock($key)
+  set new_source $eco::new_clock($key)
+  if {[lindex $old_source 0] ne [lindex $new_source 0]} {
+    error "eco: the clock of $key changes from $old_source to $new_source"
+  }
+  if {[lindex $old_source 0] eq "gate"} {
+    set old_gate [lindex $old_source 1]
+    if {[info exists gate_of($old_gate)] && $gate_of($old_gate) ne [lindex $new_source 1]} {
+      error "eco: clock gate $old_gate serves two gates of the new netlist"
+    }
+    set gate_of($old_gate) [lindex $new_source 1]
+  }
+}
+set changed_gates {}
+foreach old_gate [lsort [array names gate_of]] {
+  set new_enable [dict get $eco::new_inputs($gate_of($old_gate)) ENA]
+  if {![eco::same start $new_enable old [dict get $eco::old_inputs($old_gate) ENA]]} {
+    lappend changed_gates $old_gate
+  }
+}
+puts "eco: [array size gate_of] clock gates compared, [llength $changed_gates] with a changed enable"
+
+# Plan the cones to copy
+# Only nets that ABC listed as equal are reused. Its listing misses some equal
+# pairs, which then count as changed and are copied, so the plan errs towards
+# copying more than it needs.
+array set eco::copies {}
+foreach key $added_registers {
+  set eco::copies($new_registers($key)) 1
+}
+foreach key $changed_points {
+  eco::resolve [lindex [dict get $new_points $key] 3]
+}
+foreach old_gate $changed_gates {
+  eco::resolve [dict get $eco::new_inputs($gate_of($old_gate)) ENA]
+}
+foreach key $added_registers {
+  foreach {pin net} $eco::new_inputs($new_registers($key)) {
+    if {$pin ne "CLK"} {
+      eco::resolve $net
+    }
+  }
+}
+set handle [open $reports/eco_changed.txt w]
+puts $handle [join [lsort $changed_points] \n]
+close $handle
+set copied_logic 0
+foreach inst [array names eco::copies] {
+  if {[eco::kind $eco::new_master($inst)] eq "logic"} {
+    incr copied_logic
+  }
+}
+puts "eco: $copied_logic logic cells and [llength $added_registers] registers to copy, [llength $changed_points] endpoints and [llength $changed_gates] clock gates to move"
+
+# Copy the cones into the start database
+eco::create_copies $revision
+eco::connect_copies
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach key $added_registers {
+  set inst $eco::created($new_registers($key))
+  if {[$inst findITerm SE] ne "NULL"} {
+    eco::attach [$inst findITerm SE] $scan_enable
+  }
+}
+
+# Move each changed endpoint onto its new cone
+# An output port keeps its net, which a new buffer then drives.
+foreach key $changed_points {
+  if {![dict exists $old_points $key]} {
+    continue
+  }
+  lassign [dict get $old_points $key] type inst pin
+  set net [eco::db_net [lindex [dict get $new_points $key] 3]]
+  if {$type eq "pin"} {
+    eco::attach [[$block findInst $inst] findITerm $pin] $net
+  } else {
+    set port_net [[$block findBTerm $pin] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        eco::touch $port_net
+        $iterm disconnect
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] [eco::free_inst_name ${revision}_port_$pin]]
+    eco::attach [$buffer findITerm A] $net
+    [$buffer findITerm Y] connect $port_net
+    lappend eco::port_buffers $buffer
+  }
+}
+foreach old_gate $changed_gates {
+  eco::attach [[$block findInst $old_gate] findITerm ENA] [eco::db_net [dict get $eco::new_inputs($gate_of($old_gate)) ENA]]
+}
+
+# Take removed registers out of their chains and the design
+foreach key $removed_registers {
+  set inst [$block findInst $eco::old_registers($key)]
+  eco::unstitch $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      eco::touch [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Sweep dead gates
+set swept [eco::sweep]
+puts "eco: [llength $removed_registers] registers and $swept dead cells removed"
+
+# Check that no load was left without a driver
+foreach name [array names eco::touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set drivers 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {!$drivers} {
+    error "eco: net $name has loads but no driver after the change"
+  }
+}
+
+# Place the new cells near what they connect to
+set new_insts {}
+foreach inst [array names eco::created] {
+  lappend new_insts $eco::created($inst)
+}
+if {[info exists eco::port_buffers]} {
+  lappend new_insts {*}$eco::port_buffers
+}
+foreach {source inst} [array get eco::inverters] {
+  lappend new_insts $inst
+}
+eco::initial_places $new_insts
+
+# Hang each new flop on the leaf of the nearest register of its clock
+# The nearest register behind the same clock gate, or on the same port when the
+# flop is ungated, gives the leaf net. A flop whose gate is new gets a copy of
+# the leaf gate on the nearest ungated leaf of that clock.
+set leaf_gate_master ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set leaf_gate_master [$inst getMaster]
+    break
+  }
+}
+array set new_gates {}
+foreach key $added_registers {
+  set inst $eco::created($new_registers($key))
+  lassign [eco::center $inst] x y
+  set source $eco::new_clock($key)
+  if {[lindex $source 0] eq "other" || $source eq ""} {
+    error "eco: the clock of $key comes from $source"
+  }
+  set peers {}
+  foreach other [array names eco::old_registers] {
+    if {[info exists new_registers($other)] && $eco::new_clock($other) eq $source} {
+      lappend peers $eco::old_registers($other)
+    }
+  }
+  if {![llength $peers] && [lindex $source 0] eq "gate"} {
+    set new_gate [lindex $source 1]
+    if {![info exists new_gates($new_gate)]} {
+      set gate_port [eco::clock_port [$block findNet [dict get $eco::new_inputs($new_gate) CLK]]]
+      regsub {\\\[[0-9]+\\\]$} $key {} stem
+      set gate [odb::dbInst_create $block $leaf_gate_master [eco::free_inst_name ${stem}_clock_gate]]
+      eco::attach [$gate findITerm ENA] [eco::db_net [dict get $eco::new_inputs($new_gate) ENA]]
+      eco::attach [$gate findITerm SE] $scan_enable
+      set gated_net [odb::dbNet_create $block [eco::free_net_name ${stem}_clock_gate_net]]
+      $gated_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $gated_net
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      lappend new_insts $gate
+      set new_gates($new_gate) $gate
+      set ungated {}
+      foreach other [array names eco::old_registers] {
+        if {$eco::old_clock($other) eq [list port $gate_port]} {
+          lappend ungated $eco::old_registers($other)
+        }
+      }
+      set best ""
+      set best_distance -1
+      foreach name $ungated {
+        lassign [eco::center [$block findInst $name]] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $name
+          set best_distance $distance
+        }
+      }
+      eco::attach [$gate findITerm CLK] [[[$block findInst $best] findITerm CLK] getNet]
+      puts "eco: new clock gate [$gate getName] on the leaf of $best"
+    }
+    eco::attach [$inst findITerm CLK] [[$new_gates($new_gate) findITerm GCLK] getNet]
+    continue
+  }
+  set best ""
+  set best_distance -1
+  foreach name $peers {
+    set other [$block findInst $name]
+    if {$other eq "NULL"} {
+      continue
+    }
+    lassign [eco::center $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  eco::attach [$inst findITerm CLK] $leaf
+  puts [format "eco: %s on leaf %s, %.1f um from %s" [$inst getName] [$leaf getName] \
+    [expr {double($best_distance) / $dbu}] [$best getName]]
+}
+
+# Stitch each new scan flop after a nearby flop of its clock
+# Of the eight nearest chain members, the flop goes behind the one whose chain
+# is shortest, so that the chains stay balanced. A member whose successor is
+# the lockup latch or another clock's flop is passed over.
+set chains [eco::scan_chains $::env(SCAN_CHAINS)]
+array set chain_of {}
+set lengths {}
+set index 0
+foreach chain $chains {
+  foreach member $chain {
+    set chain_of($member) $index
+  }
+  lappend lengths [llength $chain]
+  incr index
+}
+foreach key $added_registers {
+  set inst $eco::created($new_registers($key))
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [eco::clock_port [[$inst findITerm CLK] getNet]]
+  lassign [eco::center $inst] x y
+  set nearby {}
+  foreach {member chain} [array get chain_of] {
+    lassign [eco::center $member] member_x member_y
+    lappend nearby [list [expr {abs($member_x - $x) + abs($member_y - $y)}] $member $chain]
+  }
+  set candidates {}
+  foreach entry [lsort -integer -index 0 $nearby] {
+    set member [lindex $entry 1]
+    if {[llength $candidates] == 8} {
+      break
+    }
+    if {![string match SDF* [[$member getMaster] getName]]
+        || [eco::clock_port [[$member findITerm CLK] getNet]] ne $port} {
+      continue
+    }
+    set load [eco::chain_load $member]
+    if {$load ne "" && [string match DLL* [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    if {$load ne "" && [string match SDF* [[[$load getInst] getMaster] getName]]
+        && [eco::clock_port [[[$load getInst] findITerm CLK] getNet]] ne $port} {
+      continue
+    }
+    lappend candidates $entry
+  }
+  if {![llength $candidates]} {
+    error "eco: no chain member of clock $port for $key"
+  }
+  set best [lindex $candidates 0]
+  foreach candidate $candidates {
+    if {[lindex $lengths [lindex $candidate 2]] < [lindex $lengths [lindex $best 2]]} {
+      set best $candidate
+    }
+  }
+  lassign $best distance member chain
+  eco::stitch_after $member $inst
+  set chain_of($inst) $chain
+  lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+  puts [format "eco: %s stitched into chain %d after %s" [$inst getName] $chain [$member getName]]
+}
+
+# Check the chains' balance
+set chains [eco::scan_chains $::env(SCAN_CHAINS)]
+set lengths [lmap chain $chains {llength $chain}]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+puts [format "eco: %d chains, %d to %d elements, spread %.1f%%" [llength $chains] $shortest $longest $spread]
+set handle [open $reports/eco_scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  puts $handle [format "chain %2d  length %4d  ends at %s" $index [llength $chain] [[lindex $chain end] getName]]
+  incr index
+}
+close $handle
+if {$spread > 10.0} {
+  error "eco: chain spread $spread% is over 10%"
+}
+
+# Place the new cells with every other cell locked
+# The placer spreads the new cells from their seeds among the locked ones, and
+# the detailed placer then legalizes them alone.
+proc legalize {{spread 0}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::movable([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {$spread} {
+    global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+array set movable {}
+foreach inst $new_insts {
+  set movable([$inst getName]) 1
+}
+legalize 1
+check_placement -verbose
+puts "eco: [llength $new_insts] new cells placed after [expr {[clock seconds] - $start_time}] s"
+
+# Estimate the new and changed nets
+# On a routed start the other nets take their extracted parasitics again. The
+# estimate comes first, because it prepares the parasitics that a single net's
+# estimate needs.
+estimate_parasitics -placement
+if {$routed} {
+  foreach corner $corners {
+    read_spef -corner $corner $flow_dir/start.spef
+  }
+  est::set_parasitics_src placement
+  foreach name [array names eco::touched] {
+    set net [sta::find_net $name]
+    if {$net ne "NULL"} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+set loop_placed [loop_slack]
+puts [format "eco: after placing, tokenizer loop %.1f ps, worst setup %.1f ps at SS" \
+  $loop_placed [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Repair the new cones within the move limit
+# Setup is repaired without margin, on the worst tenth of its misses, so that
+# endpoints that met timing before are left alone. The shift paths need hold
+# repair too, so scan_en is freed.
+unset_case_analysis [get_ports scan_en]
+array set before_repair {}
+foreach inst [$block getInsts] {
+  set before_repair([$inst getName]) [[$inst getMaster] getName]
+}
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes 20 -verbose
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -max_passes 10 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "eco: hold repair stopped at its buffer bound"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before_repair($name)] || $before_repair($name) ne [[$inst getMaster] getName]} {
+    set movable($name) 1
+  }
+}
+legalize
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: repair done after [expr {[clock seconds] - $start_time}] s"
+
+# Count added, removed, resized and moved cells as the frozen check does
+set added 0
+set moved 0
+set resized 0
+set removed_cells 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![info exists start_place($name)]} {
+    incr added
+    continue
+  }
+  lassign $start_place($name) x y start_master
+  lassign [$inst getLocation] now_x now_y
+  if {$x != $now_x || $y != $now_y} {
+    incr moved
+  }
+  if {$start_master ne $master_name} {
+    incr resized
+  }
+}
+set placed_start 0
+foreach {name place} [array get start_place] {
+  if {![string match TAPCELL* [lindex $place 2]]} {
+    incr placed_start
+  }
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+set moved_share [expr {100.0 * $moved / $placed_start}]
+puts [format "eco: %d cells added, %d removed, %d resized, %d moved (%.2f%% of %d)" \
+  $added $removed_cells $resized $moved $moved_share $placed_start]
+if {$moved_share > 2.0} {
+  error "eco: $moved cells moved, over 2% of $placed_start"
+}
+
+# Route the changed nets
+# Each net whose pins changed or moved loses its wires, and the detailed
+# router rebuilds them from the incremental guides. The global router tracks
+# changes only from here on: tracking through the repair stopped it with
+# GRT-0703 on a net that the repair had rebuffered. One pin of each changed
+# net is therefore taken off and put back, which marks the net for it. The
+# rows are filled after routing, as the base flow's closure round does.
+if {$routed} {
+  global_route -start_incremental
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists start_nets($name)] && $start_nets($name) eq [net_signature $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr rerouted
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  puts "eco: $rerouted nets to reroute, global routing done after [expr {[clock seconds] - $start_time}] s"
+  detailed_route -output_drc $reports/eco_droute_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  set antenna_rounds 0
+  while {[check_antennas -report_file $reports/eco_antennas.txt] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $reports/eco_droute_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+    incr antenna_rounds
+  }
+  puts "eco: detailed routing done after [expr {[clock seconds] - $start_time}] s, $antenna_rounds antenna rounds"
+}
+
+# Fill the rows again
+set fill_masters {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach tag {L R SL} {
+    lappend fill_masters ${cell}_ASAP7_75t_${tag}
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+
+# Connect the supplies of the new cells and the fill
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Write the revision before extraction, which drops the router's patches
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $flow_dir/final.v
+puts "eco: wrote $flow_dir/final.odb after [expr {[clock seconds] - $start_time}] s"
+
+# Measure the loop and the design after the change
+load_parasitics $routed $corners $flow_dir/final.spef
+set loop_after [loop_slack]
+set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+report_checks -path_delay max -corner slow -from [get_cells u_tokenizer.cursor_select*] \
+  -to [get_cells u_tokenizer.level_remaining*] -fields {fanout cap slew} -digits 1 > $reports/eco_loop_after.txt
+set handle [open $reports/eco_summary.txt w]
+foreach channel [list stdout $handle] {
+  puts $channel "eco: $revision from $::env(ECO_START)"
+  puts $channel "eco: [llength $changed_points] endpoints and [llength $changed_gates] clock gates changed"
+  puts $channel "eco: [llength $added_registers] registers added: [join $added_registers { }]"
+  puts $channel "eco: [llength $removed_registers] registers removed: [join $removed_registers { }]"
+  puts $channel "eco: $copied_logic logic cells copied, $swept dead cells swept"
+  puts $channel [format "eco: %d cells added, %d removed, %d resized, %d moved (%.2f%% of %d)" \
+    $added $removed_cells $resized $moved $moved_share $placed_start]
+  puts $channel [format "eco: scan chains %d to %d elements, spread %.1f%%" $shortest $longest $spread]
+  puts $channel [format "eco: tokenizer loop at SS %.1f ps before, %.1f ps after" $loop_before $loop_after]
+  puts $channel [format "eco: worst setup at SS %.1f ps before, %.1f ps after" $worst_before $worst_after]
+  puts $channel "eco: run time [expr {[clock seconds] - $start_time}] s with $::env(THREADS) threads"
+}
+close $handle
