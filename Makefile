@@ -90,7 +90,8 @@ CTS_SETUP_REPAIR ?= 1
 ROUTE_SETUP_REPAIR ?= 1
 ROUTE_HOLD_REPAIR ?= 1
 ROUTE_HOLD_BUFFER_PERCENT ?= 0.6
-export ROUTE_HOLD_BUFFER_PERCENT
+ROUTE_SLEW_MARGIN ?= 25
+export ROUTE_HOLD_BUFFER_PERCENT ROUTE_SLEW_MARGIN
 
 # Detailed routing iterations; the router's own limit is 64
 DROUTE_END_ITERATION ?= 64
@@ -124,7 +125,9 @@ $(FLOW_DIR)/droute.odb: flow/droute.tcl flow/platform.tcl $(FLOW_DIR)/route.odb
 CLOSURE_SETUP_MARGIN ?= 3
 CLOSURE_HOLD_MARGIN ?= 5
 CLOSURE_SLEW_PS ?= 300
-export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN CLOSURE_SLEW_PS
+CLOSURE_LOOP_MARGIN ?= 65
+CLOSURE_SLVT_CAP ?= 24
+export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN CLOSURE_SLEW_PS CLOSURE_LOOP_MARGIN CLOSURE_SLVT_CAP
 
 $(FLOW_DIR)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/droute.odb
 	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 | tee $(LOGS)/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
@@ -292,4 +295,4 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # Late-change revisions on patched copies of the sources, and hand-off views
-include eco/eco1.mk eco/eco2.mk flow/handoff.mk
+include eco/eco1.mk eco/eco2.mk eco/eco_flow.mk flow/handoff.mk

@@ -380,18 +380,24 @@ Pins
    * - Edge
      - Pins, in order
    * - North-facing edge under the notch
-     - ``rec_data`` byte lane 0 at the west end, lanes in order eastward,
-       then ``rec_byte_en``, ``rec_valid``, ``rec_start``, ``rec_end`` and
-       ``rec_ready`` east of lane 15
+     - ``rec_data`` byte lane 0 at the west end, each lane's eight bits
+       followed by its ``rec_byte_en`` bit, lanes in order eastward, then
+       ``rec_valid``, ``rec_ready``, ``rec_start`` and ``rec_end`` east of
+       lane 15
    * - West
-     - ``feat_data`` bit 0 at the north end, bits in order southward, then
-       ``feat_valid``, ``feat_summary`` and ``feat_ready``
-   * - South, near x = 172 um
-     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - ``feat_data`` bit 0 at the south end, bits in order northward, with
+       ``feat_valid``, ``feat_ready`` and ``feat_summary`` between bits 63
+       and 64 at mid height
+   * - South, near x = 186 um
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``
    * - South, east half
      - Register port, beside the register block
    * - South, west half
      - ``scan_en``, ``scan_in``, ``scan_out``
+
+The record pins are 148 in 172 um and the feature pins 131 in 172 um. This
+table follows the database. ``doc/pin_order.txt`` gives every pin's edge,
+layer, place and order as ``flow/pin_order.tcl`` wrote it.
 
 The record pins are 148 in 172 um and the feature pins 131 in 172 um.
 
@@ -672,21 +678,49 @@ Late changes designed in
 
 ECO 1 clamps a nested length that overruns its parent to the parent's
 remainder and flags the feature truncated, instead of dropping the record.
-It changes the push compare inside the tokenizer loop, about 60 gates. The
-base keeps 60 ps of the loop's routed setup slack at SS in reserve and leaves
-whitespace around the tokenizer. The count word's TRUNCATED bit and the
-summary's TRUNCATED flag are already defined and read 0 in the base.
+The base already compares each pushed length with its parent's remainder in
+the cycle after the push, from registers. ECO 1 keeps that compare where it
+is. On a clamp the walk waits one cycle while the pushed level takes its
+parent's remainder, so the compare never enters the push data. The new
+select in front of the length stack is what the clamp costs the tokenizer
+loop. The base keeps 60 ps of the loop's routed setup slack at SS in reserve
+until the ECO 1 script has measured that cost on a routed database. The count
+word's TRUNCATED bit and the summary's TRUNCATED flag are already defined and
+read 0 in the base.
 
 ECO 2 adds a clearable 16-bit saturating count of unmatched names at register
 address 0x006, which the base reserves. It is about 120 gates in the ``clk``
 domain. The register decode and read multiplexer are in ``clk`` and the
 matcher's unmatched pulse exists in the base, so no new crossing is needed.
 
-Each ECO is a script on the routed database, with any RTL change as a patch in
-``eco/``. New flops join existing clock leaves and scan chains, at most 2% of
-the instances move, and the clock tree, macros, pins and grid stay as they
-are.
+Three revisions ship, in this order.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Start
+     - Changes
+   * - ``base``
+     - The frozen RTL, through the whole flow
+     - None
+   * - ``eco1``
+     - The routed ``base`` database
+     - ECO 1
+   * - ``eco2``
+     - The routed ``eco1`` database
+     - ECO 1 and ECO 2
+
+Each ECO is a script on the routed database (``flow/eco.tcl``), with its RTL,
+model and bench changes as patches in ``eco/eco1/`` and ``eco/eco2/`` that
+``eco/apply.sh`` applies to a copy under ``build/``. New flops join existing
+clock leaves and scan chains, and the clock tree, macros, pins and grid stay
+as they are. At most 2% of the start's instances move. An instance counts as
+moved when it keeps its name and changes its place. Added instances, removed
+instances and Vt or size changes in place are counted apart and do not count
+as moves. Taps, decaps and fill are not instances in this count, since every
+revision fills its rows again. The sign-off configuration of each revision
+states this limit as ``moved_pct``.
 
 Verification
 ============

@@ -1,6 +1,8 @@
 # Late-change layouts on the routed databases
 
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
+ECO_SETUP_MARGIN ?= 10
+export ECO_SETUP_MARGIN
 ECO_TIMEOUT ?= 4h
 ECO_SYNTH_TIMEOUT ?= 30m
 ECO_START_eco1 := build/base/final.odb
@@ -9,10 +11,11 @@ ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $
 
 # Rules for one revision, given its name
 define eco_revision
-.PHONY: $(1)-synth $(1)-table $(1)-final
+.PHONY: $(1)-synth $(1)-table $(1)-route $(1)-final
 
 $(1)-synth: build/$(1)/synth.v
 $(1)-table: build/$(1)/synth_table.tcl
+$(1)-route: build/$(1)/route.odb
 $(1)-final: build/$(1)/final.gds
 
 # Copy the sources and apply the revision's patches
@@ -32,11 +35,26 @@ build/$(1)/synth_table.tcl: flow/eco_cones.tcl flow/platform.tcl build/$(1)/synt
 	FLOW_DIR=build/$(1) $(ECO_OPENROAD) flow/eco_cones.tcl 2>&1 | tee build/$(1)/logs/eco_table.log \
 	  | grep -E '^eco:|ERROR|^Error'
 
-# Patch the start database with the changed cones, then place and route them
-build/$(1)/final.odb: flow/eco.tcl flow/eco_cones.tcl flow/platform.tcl build/$(1)/synth_table.tcl $$(ECO_START_$(1))
+# Patch the start database with the changed cones, place them and route globally
+build/$(1)/route.odb: flow/eco.tcl flow/eco_cones.tcl flow/platform.tcl build/$(1)/synth_table.tcl $$(ECO_START_$(1))
 	FLOW_DIR=build/$(1) ECO_START=$$(ECO_START_$(1)) SDC_FILE=build/$(1)/src/$(SDC_FILE) \
 	  CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/eco.tcl 2>&1 \
-	  | tee build/$(1)/logs/eco.log | grep -E '^eco:|DRT-0199|ERROR|^Error'
+	  | tee build/$(1)/logs/eco.log | grep -E '^eco:|ERROR|^Error'
+
+# Route in detail and close with the base flow's own stages
+build/$(1)/droute.odb: flow/droute.tcl flow/platform.tcl build/$(1)/route.odb
+	FLOW_DIR=build/$(1) CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/droute.tcl 2>&1 \
+	  | tee build/$(1)/logs/droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error'
+
+# The revision keeps no reserve in the loop, so the loop's margin is the setup margin.
+build/$(1)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl build/$(1)/droute.odb
+	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
+	  CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
+	  | tee build/$(1)/logs/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
+
+build/$(1)/final.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure_swaps.txt
+	FLOW_DIR=build/$(1) $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
+	  | tee build/$(1)/logs/closure_apply.log | grep -E '^closure:|ERROR|^Error'
 
 # Stream the GDS as the base flow does, from the revision's own folder
 build/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

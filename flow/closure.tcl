@@ -124,8 +124,77 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "closure: $slow_pins pins over $::env(CLOSURE_SLEW_PS) ps of slew at SS"
 
-# Mend setup, then hold
-foreach {delay margin direction guard_delay guard} [list max $setup_margin faster min 20.0 min $hold_margin slower max 15.0] {
+# Mend setup first
+foreach {delay margin direction guard_delay guard} [list max $setup_margin faster min 20.0] {
+  for {set round 1} {$round <= 4 && [worst_slack $delay] < $margin} {incr round} {
+    set count [vt_round $delay $margin $direction $guard_delay $guard]
+    puts [format "closure: setup round %d, %d cells faster, setup %.1f ps, hold %.1f ps" \
+      $round $count [worst_slack max] [worst_slack min]]
+    if {!$count} {
+      break
+    }
+  }
+}
+
+# Speed up the tokenizer loop for the ECO 1 reserve
+# The loop keeps routed slack at SS for the clamp of ECO 1 (doc/spec.rst, Late
+# changes). Every cell of a path under the margin may take its faster twin,
+# launching flops included, while the cell keeps 20 ps of hold slack and the
+# design's SLVT share stays under its cap.
+source [file join [file dirname [info script]] summary.tcl]
+set loop_flops {}
+foreach pattern {cursor* level_valid* level_top* level_remaining* level_kind* level_upper_zero*
+                 mode* op_value* value_pending* value_emit* wait_match* key_seen* feature_state*
+                 end_pending* decode_done* check_* defer_* duplicate_held* tok_valid*} {
+  lappend loop_flops {*}[get_cells -quiet u_tokenizer.$pattern]
+}
+proc loop_slack {flops} {
+  set paths [find_timing_paths -path_delay max -from $flops -to $flops -group_path_count 1]
+  if {![llength $paths]} {
+    error "closure: no tokenizer loop path found"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set loop_margin $::env(CLOSURE_LOOP_MARGIN)
+puts [format "closure: tokenizer loop %.1f ps against a margin of %s ps" [loop_slack $loop_flops] $loop_margin]
+for {set round 1} {$round <= 6 && [loop_slack $loop_flops] < $loop_margin} {incr round} {
+  set swapped {}
+  set paths [lmap path [find_timing_paths -path_delay max -from $loop_flops -to $loop_flops -slack_max $loop_margin \
+                          -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
+    lmap point [get_property $path points] {get_property $point pin}
+  }]
+  set summary [cell_summary]
+  set slvt_cells [dict get $summary flavors SL]
+  set logic_cells [dict get $summary logic_cells]
+  set share [dict get $summary slvt_share]
+  foreach pins $paths {
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output" || $share >= $::env(CLOSURE_SLVT_CAP)} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set twin [vt_twin [get_property $cell ref_name] faster]
+      if {$twin eq "" || [dict exists $swapped $name] || [get_property $pin slack_min] < 20.0} {
+        continue
+      }
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
+      dict set swapped $name 1
+      if {[string match *_SL $twin]} {
+        incr slvt_cells
+        set share [expr {100.0 * $slvt_cells / $logic_cells}]
+      }
+    }
+  }
+  puts [format "closure: loop round %d, %d cells faster, loop %.1f ps, setup %.1f ps, hold %.1f ps, SLVT %.1f%%" \
+    $round [dict size $swapped] [loop_slack $loop_flops] [worst_slack max] [worst_slack min] $share]
+  if {![dict size $swapped]} {
+    break
+  }
+}
+
+# Mend hold
+foreach {delay margin direction guard_delay guard} [list min $hold_margin slower max 15.0] {
   for {set round 1} {$round <= 4 && [worst_slack $delay] < $margin} {incr round} {
     set count [vt_round $delay $margin $direction $guard_delay $guard]
     puts [format "closure: %s round %d, %d cells %s, setup %.1f ps, hold %.1f ps" \

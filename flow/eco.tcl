@@ -516,16 +516,17 @@ puts [format "eco: after placing, tokenizer loop %.1f ps, worst setup %.1f ps at
   $loop_placed [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # Repair the new cones within the move limit
-# Setup is repaired without margin, on the worst tenth of its misses, so that
-# endpoints that met timing before are left alone. The shift paths need hold
-# repair too, so scan_en is freed.
+# Setup is repaired on every miss with a margin for the routing that follows,
+# since the first trial ended 37 ps short with the base flow's tenth of the
+# misses (runs/eco1-route.rst). The shift paths need hold repair too, so
+# scan_en is freed.
 unset_case_analysis [get_ports scan_en]
 array set before_repair {}
 foreach inst [$block getInsts] {
   set before_repair([$inst getName]) [[$inst getMaster] getName]
 }
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes 20 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 40 -verbose
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -max_passes 10 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
@@ -583,70 +584,43 @@ if {$moved_share > 2.0} {
   error "eco: $moved cells moved, over 2% of $placed_start"
 }
 
-# Route the changed nets
-# Each net whose pins changed or moved loses its wires, and the detailed
-# router rebuilds them from the incremental guides. The global router tracks
-# changes only from here on: tracking through the repair stopped it with
-# GRT-0703 on a net that the repair had rebuffered. One pin of each changed
-# net is therefore taken off and put back, which marks the net for it. The
-# rows are filled after routing, as the base flow's closure round does.
+# Route the revision globally from scratch
+# An incremental detailed route of this database ran into over a million
+# violations twice (runs/eco1-trial.rst). Every signal wire is therefore
+# destroyed here, and the base flow's detailed routing stage routes the
+# revision from a full global route, as the kit's notes advise for ECOs.
 if {$routed} {
-  global_route -start_incremental
-  set rerouted 0
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+  set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    if {[info exists start_nets($name)] && $start_nets($name) eq [net_signature $net]} {
       continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr rerouted
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  puts "eco: $rerouted nets to reroute, global routing done after [expr {[clock seconds] - $start_time}] s"
-  detailed_route -output_drc $reports/eco_droute_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-  set antenna_rounds 0
-  while {[check_antennas -report_file $reports/eco_antennas.txt] && $antenna_rounds < 3} {
-    repair_antennas
-    detailed_route -output_drc $reports/eco_droute_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-    incr antenna_rounds
-  }
-  puts "eco: detailed routing done after [expr {[clock seconds] - $start_time}] s, $antenna_rounds antenna rounds"
+  puts "eco: wires of $destroyed nets destroyed"
+  pin_access
+  global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
+  puts "eco: global routing done after [expr {[clock seconds] - $start_time}] s"
 }
 
-# Fill the rows again
-set fill_masters {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  foreach tag {L R SL} {
-    lappend fill_masters ${cell}_ASAP7_75t_${tag}
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
-
-# Connect the supplies of the new cells and the fill
+# Connect the supplies of the new cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# Write the revision before extraction, which drops the router's patches
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $flow_dir/final.v
-puts "eco: wrote $flow_dir/final.odb after [expr {[clock seconds] - $start_time}] s"
+# Write the revision for the base flow's detailed routing stage
+write_guides $flow_dir/route.guide
+write_db $flow_dir/route.odb
+puts "eco: wrote $flow_dir/route.odb after [expr {[clock seconds] - $start_time}] s"
 
-# Measure the loop and the design after the change
-load_parasitics $routed $corners $flow_dir/final.spef
+# Measure the loop on global-route parasitics
+estimate_parasitics -global_routing
 set loop_after [loop_slack]
 set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 report_checks -path_delay max -corner slow -from [get_cells u_tokenizer.cursor_select*] \
@@ -661,8 +635,8 @@ foreach channel [list stdout $handle] {
   puts $channel [format "eco: %d cells added, %d removed, %d resized, %d moved (%.2f%% of %d)" \
     $added $removed_cells $resized $moved $moved_share $placed_start]
   puts $channel [format "eco: scan chains %d to %d elements, spread %.1f%%" $shortest $longest $spread]
-  puts $channel [format "eco: tokenizer loop at SS %.1f ps before, %.1f ps after" $loop_before $loop_after]
-  puts $channel [format "eco: worst setup at SS %.1f ps before, %.1f ps after" $worst_before $worst_after]
+  puts $channel [format "eco: tokenizer loop at SS %.1f ps before, %.1f ps at global route" $loop_before $loop_after]
+  puts $channel [format "eco: worst setup at SS %.1f ps before, %.1f ps at global route" $worst_before $worst_after]
   puts $channel "eco: run time [expr {[clock seconds] - $start_time}] s with $::env(THREADS) threads"
 }
 close $handle

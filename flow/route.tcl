@@ -20,11 +20,13 @@ global_route -congestion_report_file $flow_dir/reports/route_congestion.rpt -ver
 puts "route: global routing done after [expr {[clock seconds] - $start_time}] s"
 
 # Repair against global-route parasitics
+# Slew is repaired with a wide margin, since routed slews came out up to 18%
+# over their global-route estimate (runs/route-5.rst).
 estimate_parasitics -global_routing
 puts "route: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/route_congestion_design.rpt

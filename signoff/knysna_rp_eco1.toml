@@ -20,16 +20,15 @@ gds = "build/$revision/final.gds"
 # The script places new cells among locked ones and routes them on M2 to M7,
 # so the ports, pins, outline, the supply layers above the signal layers and
 # every clock tree cell stay as they were. The clamp's new flops join existing
-# clock leaves, and the flops of the removed overrun check leave theirs.
+# clock leaves, and the removed overrun flag's flop leaves its own.
 [frozen]
 start = "build/base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_tokenizer.level_clamped*", "u_tokenizer.cut_pending*", "u_tokenizer.feature_truncated*",
-          "u_tokenizer.flag_truncated*", "u_tokenizer.check_overrun*", "u_scatter.b_count_value[13]*",
-          "u_scatter.pend_value[13]*", "u_tokenizer.check_length*", "u_tokenizer.check_parent*",
-          "u_tokenizer.check_big*", "u_tokenizer.flag_overrun*"]
-reason = "ECO 1 adds the 13 flops of the clamp, the truncated flags and the fourteenth count bit on existing clock leaves, and removes the 50 flops of the overrun check that ran a cycle after the push. No clock tree cell is added, moved or resized."
+          "u_tokenizer.flag_truncated*", "u_tokenizer.flag_overrun*", "u_scatter.b_count_value[13]*",
+          "u_scatter.pend_value[13]*"]
+reason = "ECO 1 adds the 12 flops of the clamp marks, the cut, the truncated flags and the fourteenth count bit on existing clock leaves, and removes the overrun flag's flop. No clock tree cell is added, moved or resized."
 
 # at most 2% of the instances move
 [[goal]]

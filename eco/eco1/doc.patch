@@ -30,7 +30,7 @@
     * - 127:15
       - 0
  
-@@ -917,6 +920,97 @@
+@@ -917,6 +920,99 @@
  stops, and ``rec_ready`` falls once the ingress buffer is full.
  
  
@@ -47,10 +47,12 @@
 +the 25-bit end position carries, or when its end lies beyond the parent's end.
 +The walk then clamps the length to the parent's remainder, counted from the
 +byte after the field's header, so the new level ends where its parent ends.
-+The level is a clamped level, and the walk goes on inside it as usual. Every
-+length-delimited field can be clamped: Features, map entry, key, Feature, list,
-+packed run and every skipped field. A clamped key is hashed from the bytes that
-+remain, and the length folded into its hash is the clamped length.
++The level is a clamped level, and the walk goes on inside it as usual. The
++clamp costs the walk one ``clk`` cycle after the push, in which the level takes
++its parent's end. Every length-delimited field can be clamped: Features, map
++entry, key, Feature, list, packed run and every skipped field. A clamped key is
++hashed from the bytes that remain, and the length folded into its hash is the
++clamped length.
 +
 +A clamp never drops the record. It sets TRUNCATED in the summary word, and
 +OVERRUN is never set. When the clamped level is the Feature of a matched key

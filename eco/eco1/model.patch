@@ -216,7 +216,7 @@
      good()
  
      # Fill an entry with a value field that starts 2^18 + 32 bytes before the entry's end.
-@@ -604,11 +607,187 @@
+@@ -604,11 +607,193 @@
      return case
  
  
@@ -381,6 +381,12 @@
 +    add(with_features(clamped_alpha), dropped | km.FLAG_PARSE | truncated)
 +    run = km.length_field(1, km.packed_varints(ints(2)) + b"\x85")
 +    add(with_features(km.entry(b"beta", over(3, run, 2))), dropped | km.FLAG_VARINT | truncated)
++
++    # Drop at a crossing of an unclamped Feature that takes the level of a clamped one
++    clamped_alpha = km.length_field(1, b"alpha") + over(2, km.feature(km.LIST_FLOAT, km.float_list(floats(2))), 3)
++    feature_body = km.feature(km.LIST_INT64, km.int64_list(ints(2))) + km.tag(9, km.WIRE_VARINT) + b"\x81"
++    crossing_beta = km.length_field(1, b"beta") + km.length_field(2, feature_body)
++    add(with_features(clamped_alpha, crossing_beta), dropped | km.FLAG_VARINT | truncated)
 +
 +    # Drop inside a clamped level: a value before its key, ten continuing bytes, wire type 3 and an overlong length
 +    value_first = km.entry(b"alpha", km.feature(km.LIST_FLOAT, km.float_list(floats(1))), key_first=False)

@@ -19,15 +19,7 @@
    logic                   defer_depth;
    logic                   defer_duplicate;
    logic                   defer_varint;
-@@ -278,15 +281,12 @@
-   logic                   check_push;
-   logic                   check_duplicate;
-   logic                   check_deep;
--  logic                   check_big;
--  logic [23:0]            check_length;
--  logic [23:0]            check_parent;
-   logic                   check_overrun;
- 
+@@ -286,7 +289,7 @@
    // Record results
    logic                   flag_varint;
    logic                   flag_depth;
@@ -36,7 +28,7 @@
    logic                   flag_parse;
    logic                   flag_duplicate;
    logic [23:0]            payload_length;
-@@ -539,6 +539,7 @@
+@@ -539,6 +542,7 @@
    logic [3:0]       top_kind;
    logic             top_zero;
    logic             top_short;
@@ -44,7 +36,7 @@
    logic [4:0]       limit;
    logic [15:0]      limit_mask;
    logic [3:0]   select_varint;
-@@ -553,6 +554,7 @@
+@@ -553,6 +557,7 @@
  
    // Find the innermost level
    assign level_top = level_valid & ~{1'b0, level_valid[7:1]};
@@ -52,16 +44,7 @@
  
    // Precompute per-level compares
    for (genvar k = 0; k < 8; k++) begin : g_level
-@@ -666,6 +668,8 @@
-   logic         length_big;
-   logic [5:0]   parent_low;
-   logic [23:0]  parent_after;
-+  logic         overrun;
-+  logic [23:0]  push_length;
- 
-   // Classify the tag byte
-   assign wire_type = tag_byte[2:0];
-@@ -684,10 +688,16 @@
+@@ -684,7 +689,8 @@
    assign length_value = select_length;
    assign length_big = select_length_big;
  
@@ -71,15 +54,7 @@
    assign parent_low = {1'b0, top_remaining[4:0]} - {2'b00, select_header};
    assign parent_after = {parent_low[5] ? top_upper_less : top_remaining[23:5], parent_low[4:0]};
  
-+  // Clamp the length to its parent
-+  // The compare only chooses the pushed data, so it stays off the walk's enables.
-+  assign overrun = length_big | greater(length_value, parent_after);
-+  assign push_length = overrun ? parent_after : length_value;
-+
-   // Check the field header
-   logic       tag_missing;
-   logic       tag_cross;
-@@ -700,6 +710,7 @@
+@@ -700,6 +706,7 @@
    logic       fixed_cross;
    logic       header_varint_error;
    logic       header_parse_error;
@@ -87,7 +62,7 @@
    logic [4:0] header_step;
  
    // A header varint that meets the innermost end is a parse error, as in the model.
-@@ -725,6 +736,11 @@
+@@ -725,6 +732,11 @@
                              | (field_good & wire_length & follow_cross)
                              | (field_good & (wire_fixed64 | wire_fixed32) & fixed_cross);
  
@@ -99,7 +74,7 @@
    // Size the header step at every position
    // The step needs no limit, so it is found for all 32 positions from registers
    // and the cursor selects a finished result, which keeps the wire-type decode
-@@ -754,6 +770,8 @@
+@@ -754,6 +766,8 @@
    logic              group_fits;
    logic [4:0]        packed_step;
    logic              packed_error;
@@ -108,7 +83,7 @@
    logic              long_varint;
    logic [16:0][3:0]  aligned_count;
    logic [2:0]        group_size;
-@@ -765,9 +783,11 @@
+@@ -765,9 +779,11 @@
    assign aligned_last_end = select_last_end;
    assign packed_step = group_fits ? select_group_end : (top_short ? limit : aligned_last_end);
  
@@ -122,7 +97,7 @@
  
    // Flag an overlong varint
    always_comb begin
-@@ -803,11 +823,11 @@
+@@ -803,11 +819,11 @@
    assign op_value = value_pending;
    assign op_packed = ~value_pending & (top_kind == KIND_RUN_INT);
    assign op_run = ~value_pending & ~kind_message & (top_kind != KIND_RUN_INT);
@@ -136,7 +111,7 @@
                | ({5{op_packed}} & packed_step)
                | ({5{op_header}} & header_step);
  
-@@ -885,6 +905,7 @@
+@@ -885,6 +901,7 @@
    logic       op_varint_error;
    logic       op_parse_error;
    logic       walk_error;
@@ -144,7 +119,7 @@
    logic       op_go;
    logic [7:0] level_hit;
    logic [7:0] popped;
-@@ -904,18 +925,23 @@
+@@ -904,18 +921,25 @@
  
    assign out_free = ~tok_valid | tok_ready;
    assign length_stop = (closed_count != 2'd0) & closed_length_error[0];
@@ -152,7 +127,9 @@
 +  assign defer_any = defer_parse | defer_depth | defer_duplicate | defer_varint;
  
    // Walk one operation
-   assign walk_ready = (mode == MODE_WALK) & ~defer_any & ~length_stop & decode_done[cursor[4]] & ~wait_match & ~end_pending & out_free;
+-  assign walk_ready = (mode == MODE_WALK) & ~defer_any & ~length_stop & decode_done[cursor[4]] & ~wait_match & ~end_pending & out_free;
++  // A clamp holds the walk as a late error does, but only for its own cycle.
++  assign walk_ready = (mode == MODE_WALK) & ~defer_any & ~defer_clamp & ~length_stop & decode_done[cursor[4]] & ~wait_match & ~end_pending & out_free;
    assign op_varint_error = (op_header & header_varint_error) | (op_packed & packed_error);
    assign op_parse_error = op_header & header_parse_error;
 -  assign walk_error = walk_ready & (op_varint_error | op_parse_error);
@@ -167,31 +144,35 @@
    // Pop every level that ends at the new position. No operation takes more than the
    // innermost level holds and no level holds more than its parent, so these levels are
 -  // always the innermost ones. A push that overruns its parent blocks the next operation.
-+  // always the innermost ones, also when a pushed length was clamped to its parent's.
++  // always the innermost ones. A push that overruns its parent blocks the next operation,
++  // and the pushed level takes its parent's end in that cycle.
    for (genvar k = 0; k < 8; k++) begin : g_pop
      assign level_hit[k] = level_valid[k] & level_upper_zero[k] & (level_remaining[k][4:0] == step);
    end
-@@ -1112,8 +1138,8 @@
-     end else if (op_go) begin
-       for (int k = 0; k < 8; k++) begin
-         if (push_here[k]) begin
--          level_remaining[k] <= length_value;
--          level_upper_zero[k] <= (length_value[23:5] == 19'd0);
-+          level_remaining[k] <= push_length;
-+          level_upper_zero[k] <= (push_length[23:5] == 19'd0);
-           level_kind[k] <= push_kind;
-         end else begin
-           level_remaining[k] <= level_less[k];
-@@ -1123,6 +1149,24 @@
-     end
-   end
- 
+@@ -1120,6 +1144,35 @@
+           level_upper_zero[k] <= level_less_zero[k];
+         end
+       end
++    end else if (defer_clamp) begin
++      // Clamp the pushed level to its parent's end
++      // The walk holds in this cycle, so the pushed level is still the innermost one.
++      for (int k = 0; k < 8; k++) begin
++        if (level_top[k]) begin
++          level_remaining[k] <= check_parent;
++          level_upper_zero[k] <= (check_parent[23:5] == 19'd0);
++        end
++      end
++    end
++  end
++
 +  // Mark clamped levels
 +  always_ff @(posedge clk) begin
 +    if (record_start) begin
 +      level_clamped <= 8'd0;
 +    end else if (op_go) begin
-+      level_clamped <= (level_clamped & ~push_here) | (push_here & {8{overrun}});
++      level_clamped <= level_clamped & ~push_here;
++    end else if (defer_clamp) begin
++      level_clamped <= level_clamped | level_top;
 +    end
 +  end
 +
@@ -201,44 +182,34 @@
 +      cut_pending <= 1'b0;
 +    end else if (walk_ready & header_cut) begin
 +      cut_pending <= 1'b1;
-+    end
-+  end
-+
-   // Move the cursor
-   always_ff @(posedge clk) begin
-     if (core_reset) begin
-@@ -1294,7 +1338,7 @@
+     end
+   end
  
+@@ -1292,9 +1345,12 @@
+     end
+   end
+ 
++  // Hold the key's length, clamped a cycle after its push
    always_ff @(posedge clk) begin
      if (op_go & push & push_key) begin
--      key_total <= length_value;
-+      key_total <= push_length;
+       key_total <= length_value;
++    end else if (defer_clamp & (top_kind == KIND_KEY)) begin
++      key_total <= check_parent;
      end
    end
  
-@@ -1313,34 +1357,43 @@
-     end
-   end
- 
--  // Hold the push's length against its parent
-+  // Hold the push's depth and clamp
-   always_ff @(posedge clk) begin
-     check_deep <= level_valid[7];
--    check_big <= length_big;
--    check_length <= length_value;
--    check_parent <= parent_after;
-+    check_overrun <= overrun;
-   end
+@@ -1323,24 +1379,38 @@
  
    // Finish the push checks
--  // The overrun compare runs in the cycle after the push, from registers, and its
+   // The overrun compare runs in the cycle after the push, from registers, and its
 -  // results reach the walk in the same cycle as the other late errors.
--  assign check_overrun = check_big | greater(check_length, check_parent);
++  // results reach the walk in the same cycle as the other late errors. A clamp
++  // holds the walk for that cycle while the pushed level takes its parent's end,
++  // and it does not drop the record.
+   assign check_overrun = check_big | greater(check_length, check_parent);
 -  assign defer_overrun = check_push & check_overrun;
 -  assign defer_depth = check_push & ~check_overrun & check_deep;
 -  assign defer_duplicate = check_duplicate & ~check_overrun & ~check_deep;
-+  // Their results reach the walk in the same cycle as the other late errors. A clamp
-+  // only sets flags, because the pushed level already holds its parent's end.
 +  assign defer_clamp = check_push & check_overrun & ~check_deep;
 +  assign defer_depth = check_push & check_deep;
 +  assign defer_duplicate = check_duplicate & ~check_deep;
@@ -272,7 +243,7 @@
        flag_parse <= flag_parse | (walk_error & op_parse_error) | defer_parse;
        flag_duplicate <= flag_duplicate | defer_duplicate;
      end
-@@ -1428,7 +1481,7 @@
+@@ -1428,7 +1498,7 @@
    assign record_flags[4] = beat_flag;
    assign record_flags[5] = flag_varint & walk_kept;
    assign record_flags[6] = flag_depth & walk_kept;
@@ -281,7 +252,7 @@
    assign record_flags[8] = flag_parse & walk_kept;
    assign record_flags[9] = flag_duplicate & walk_kept;
    assign record_flags[0] = |record_flags[9:1];
-@@ -1443,7 +1496,9 @@
+@@ -1443,7 +1513,9 @@
                      11'd0,
                      reported_length,
                      12'd0,
@@ -292,7 +263,7 @@
                      record_flags};
  
    // Register the outputs
-@@ -1456,6 +1511,8 @@
+@@ -1456,6 +1528,8 @@
    logic [2:0]       token_count;
    logic [LANES*4-1:0] token_start;
  
@@ -301,7 +272,7 @@
    assign emit_begin = op_header & list_begin;
    assign emit_float = (op_value & value_emit) | (op_run & (top_kind == KIND_RUN_FLOAT) & ~top_zero);
    assign emit_varint = (op_header & unpacked_int) | (op_packed & ~top_zero);
-@@ -1469,6 +1526,7 @@
+@@ -1469,6 +1543,7 @@
      token_start = '0;
      if (end_issue) begin
        token_op = OP_END;
