@@ -809,3 +809,16 @@ From here on, you change the RTL only for a reason that a report, a review or
 a failing test gives, and you name that reason in the commit. Every such
 change is synthesized, placed and signed off again. At freeze the outline
 joins the sign-off limits and no longer changes.
+
+
+Netlist freeze
+==============
+
+The netlist is frozen at the database of run signoff-9, which the flow of
+commit 6701caa built from the RTL of commit 76e444c and which signs off with
+SIGNOFF PASS (``runs/signoff-9.rst``). From here on, the clock tree, the
+macros, the pins and their order, the outline and the power grid of the base
+do not change. Both ECO revisions start from this routed database, and their
+sign-off configurations hold those items to it under ``[frozen]``. A change to
+the base flow that would move any of them is a new netlist freeze, with a new
+sign-off of the base and of both ECO revisions.

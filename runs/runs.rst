@@ -353,6 +353,50 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,550
      - 88,052
      - signoff-4.rst
+   * - route-5
+     - as place-8
+     - global route of cts-4, slew repaired 25% inside the limit
+     - -6.2
+     - -44.1
+     - +8.5 (FF)
+     - 0
+     -
+     -
+     -
+     - route-5.rst
+   * - droute-4
+     - as place-8
+     - detailed route of route-5, closure round with the loop's Vt round
+     - +3.8
+     - 0.0
+     - +3.4
+     - 0
+     - 0 router violations
+     -
+     - 88,136
+     - droute-4.rst
+   * - signoff-9
+     - as place-8
+     - every sign-off group on droute-4, SIGNOFF PASS
+     - +3.8
+     - 0.0
+     - +3.2 (FF)
+     - 0
+     - pass
+     - 12,566
+     - 88,136
+     - signoff-9.rst
+   * - eco1-route
+     - ECO 1 patch on 76e444c
+     - ECO stage on the base of signoff-8, to global route
+     - -84.7
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-route.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two

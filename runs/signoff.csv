@@ -5,16 +5,16 @@ knysna_rp-base,bench_float_list_bytes_per_cycle,16
 knysna_rp-base,bench_int64_values_per_lane_cycle,1
 knysna_rp-base,bench_stream_end_ns,69339
 knysna_rp-base,bench_stream_start_ns,9400
-knysna_rp-base,cell_area_um2,12550.4
+knysna_rp-base,cell_area_um2,12565.6
 knysna_rp-base,core_area_um2,72669.6
 knysna_rp-base,die_area_um2,75163.4
 knysna_rp-base,excepted_endpoints,279
 knysna_rp-base,exceptions,13
-knysna_rp-base,hold_slack_ns,0.002778
+knysna_rp-base,hold_slack_ns,0.00324
 knysna_rp-base,max_delays_ns,10.9411
 knysna_rp-base,period_ns,0.9411
-knysna_rp-base,power_mw,105.31
-knysna_rp-base,setup_slack_ns,0.003574
+knysna_rp-base,power_mw,105.359
+knysna_rp-base,setup_slack_ns,0.003819
 knysna_rp-base,synth_cells,79983
 knysna_rp-base,timed_endpoints,53320
-knysna_rp-base,wire_length_um,798361
+knysna_rp-base,wire_length_um,798329
