@@ -269,8 +269,9 @@ The models carry the functional mode (``scan_en`` held at 0), with these arcs.
 The ``scan_out`` pins have no arc, because they are held at 0 in this mode.
 Time scan shift from the netlist, the SPEF and the ``shift`` constraints.
 
-The base revision's models give these figures, rise and fall together. The
-output arrivals count from the clock edge at ``clk`` into a 10 fF load.
+The base revision's models, written from the database of run signoff-9, give
+these figures, rise and fall together. The output arrivals count from the
+clock edge at ``clk`` into a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -279,17 +280,17 @@ output arrivals count from the clock edge at ``clk`` into a 10 fF load.
      - SS
      - FF
    * - ``clk`` insertion, clock tree path minimum to maximum
-     - 223 to 317
-     - 157 to 224
+     - 223 to 318
+     - 157 to 225
    * - ``reg_clk`` insertion, clock tree path minimum to maximum
      - 88 to 114
      - 61 to 75
    * - Latest functional output (``rec_ready``)
-     - 692.0
-     - 433.1
+     - 696.5
+     - 436.1
    * - Earliest functional output (``feat_data[63]``)
-     - 331.4
-     - 210.2
+     - 331.1
+     - 209.7
 
 The models are written from the functional constraints with no driving cell
 on ``clk`` and ``reg_clk``. ``write_timing_model`` counts a clock port's

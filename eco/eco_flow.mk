@@ -47,8 +47,11 @@ build/$(1)/droute.odb: flow/droute.tcl flow/platform.tcl build/$(1)/route.odb
 	  | tee build/$(1)/logs/droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error'
 
 # The revision keeps no reserve in the loop, so the loop's margin is the setup margin.
+# Its setup misses are wider than the base's, so every cell of a failing path
+# may take a faster twin, over up to eight rounds.
 build/$(1)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl build/$(1)/droute.odb
 	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
+	  CLOSURE_PATH_CELLS=100 CLOSURE_SETUP_ROUNDS=8 \
 	  CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
 	  | tee build/$(1)/logs/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
 

@@ -83,7 +83,7 @@ proc vt_round {delay margin direction guard_delay guard} {
   foreach pins $paths {
     set changed 0
     foreach pin $pins {
-      if {$changed == 2 || [get_property $pin direction] ne "output"} {
+      if {$changed == $::env(CLOSURE_PATH_CELLS) || [get_property $pin direction] ne "output"} {
         continue
       }
       set cell [get_cells -of_objects $pin]
@@ -126,7 +126,7 @@ puts "closure: $slow_pins pins over $::env(CLOSURE_SLEW_PS) ps of slew at SS"
 
 # Mend setup first
 foreach {delay margin direction guard_delay guard} [list max $setup_margin faster min 20.0] {
-  for {set round 1} {$round <= 4 && [worst_slack $delay] < $margin} {incr round} {
+  for {set round 1} {$round <= $::env(CLOSURE_SETUP_ROUNDS) && [worst_slack $delay] < $margin} {incr round} {
     set count [vt_round $delay $margin $direction $guard_delay $guard]
     puts [format "closure: setup round %d, %d cells faster, setup %.1f ps, hold %.1f ps" \
       $round $count [worst_slack max] [worst_slack min]]
