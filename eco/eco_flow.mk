@@ -11,12 +11,17 @@ ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $
 
 # Rules for one revision, given its name
 define eco_revision
-.PHONY: $(1)-synth $(1)-table $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-table $(1)-route $(1)-final $(1)-signoff
 
 $(1)-synth: build/$(1)/synth.v
 $(1)-table: build/$(1)/synth_table.tcl
 $(1)-route: build/$(1)/route.odb
 $(1)-final: build/$(1)/final.gds
+
+# Sign the revision off in the base's outline and pins
+$(1)-signoff: build/$(1)/final.gds
+	signoff run signoff/knysna_rp_$(1).toml --record -j $(SIGNOFF_JOBS) --out build/signoff_$(1) 2>&1 \
+	  | tee build/$(1)/logs/signoff.log
 
 # Copy the sources and apply the revision's patches
 build/$(1)/src/design.json: eco/apply.sh $(DESIGN_JSON) $(RTL_FILES) $(wildcard eco/*/*.patch)
