@@ -397,6 +397,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco1-route.rst
+   * - eco1-1
+     - ECO 1 patch on 76e444c
+     - ECO 1 on the signoff-9 base, routed, closure round, sign-off run
+     - -41.6
+     -
+     - -13.0 (FF)
+     - 0
+     - 0 router violations
+     -
+     -
+     - eco1-1.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
