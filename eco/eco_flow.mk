@@ -2,7 +2,8 @@
 
 ECO_THREADS ?= 8
 ECO_SETUP_MARGIN ?= 10
-export ECO_SETUP_MARGIN
+ECO_ROUTE_ITERATIONS ?= 1200
+export ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS
 ECO_TIMEOUT ?= 4h
 ECO_SYNTH_TIMEOUT ?= 30m
 ECO_START_eco1 := build/base/final.odb

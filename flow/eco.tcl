@@ -387,8 +387,10 @@ foreach key $added_registers {
 }
 
 # Stitch each new scan flop after a nearby flop of its clock
-# Of the eight nearest chain members, the flop goes behind the one whose chain
-# is shortest, so that the chains stay balanced. A member whose successor is
+# Of the eight nearest chain members, the flop goes behind one that shares its
+# leaf and whose successor does too, so that the new links see no skew in
+# shift (eco1-1 missed hold at FF on such a link). Among equals, the shortest
+# chain wins, so that the chains stay balanced. A member whose successor is
 # the lockup latch or another clock's flop is passed over.
 set chains [eco::scan_chains $::env(SCAN_CHAINS)]
 array set chain_of {}
@@ -436,10 +438,20 @@ foreach key $added_registers {
   if {![llength $candidates]} {
     error "eco: no chain member of clock $port for $key"
   }
-  set best [lindex $candidates 0]
+  set leaf [[$inst findITerm CLK] getNet]
+  set best ""
+  set best_score -1
   foreach candidate $candidates {
-    if {[lindex $lengths [lindex $candidate 2]] < [lindex $lengths [lindex $best 2]]} {
+    set member [lindex $candidate 1]
+    set load [eco::chain_load $member]
+    set score [expr {[[$member findITerm CLK] getNet] eq $leaf}]
+    if {$load eq "" || [[[$load getInst] findITerm CLK] getNet] eq $leaf} {
+      incr score
+    }
+    if {$score > $best_score
+        || ($score == $best_score && [lindex $lengths [lindex $candidate 2]] < [lindex $lengths [lindex $best 2]])} {
       set best $candidate
+      set best_score $score
     }
   }
   lassign $best distance member chain
@@ -544,6 +556,83 @@ check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: repair done after [expr {[clock seconds] - $start_time}] s"
 
+# Route the revision globally from scratch
+# An incremental detailed route of this database ran into over a million
+# violations twice (runs/eco1-trial.rst). Every signal wire is therefore
+# destroyed here, and the base flow's detailed routing stage routes the
+# revision from a full global route, as the kit's notes advise for ECOs.
+if {$routed} {
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed"
+  pin_access
+  global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
+  puts "eco: global routing done after [expr {[clock seconds] - $start_time}] s"
+}
+
+# Repair again on the global route
+# The copied cones came out far worse routed than their placement estimate
+# (runs/eco1-1.rst). Reused start nets took up to 160 loads, and the loop lost
+# 90 ps between the two. Slew takes the base flow's margin at this stage, and
+# setup and hold are repaired on the global route's parasitics.
+proc reroute {stage} {
+  global block movable before_repair reports
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before_repair($name)] || $before_repair($name) ne [[$inst getMaster] getName]} {
+      set movable($name) 1
+    }
+  }
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$stage.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+}
+set loop_global $loop_placed
+set worst_global [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$routed} {
+  estimate_parasitics -global_routing
+  set loop_global [loop_slack]
+  set worst_global [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "eco: at global route, tokenizer loop %.1f ps, worst setup %.1f ps at SS" $loop_global $worst_global]
+  unset_case_analysis [get_ports scan_en]
+  array unset before_repair
+  foreach inst [$block getInsts] {
+    set before_repair([$inst getName]) [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin 10
+  reroute design
+  puts [format "eco: after slew repair, tokenizer loop %.1f ps, worst setup %.1f ps at SS" \
+    [loop_slack] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+  # Bound the setup repair by its iterations
+  # On placement parasitics it spent most of its 2,480 iterations within
+  # 0.2 ps of where it ended.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 40 \
+    -max_iterations $::env(ECO_ROUTE_ITERATIONS) -verbose
+  if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 1 -max_passes 10 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: hold repair stopped at its buffer bound"
+  }
+  reroute timing
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: repair on the global route done after [expr {[clock seconds] - $start_time}] s"
+}
+
 # Count added, removed, resized and moved cells as the frozen check does
 set added 0
 set moved 0
@@ -584,30 +673,6 @@ if {$moved_share > 2.0} {
   error "eco: $moved cells moved, over 2% of $placed_start"
 }
 
-# Route the revision globally from scratch
-# An incremental detailed route of this database ran into over a million
-# violations twice (runs/eco1-trial.rst). Every signal wire is therefore
-# destroyed here, and the base flow's detailed routing stage routes the
-# revision from a full global route, as the kit's notes advise for ECOs.
-if {$routed} {
-  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed nets destroyed"
-  pin_access
-  global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
-  puts "eco: global routing done after [expr {[clock seconds] - $start_time}] s"
-}
 
 # Connect the supplies of the new cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -635,8 +700,10 @@ foreach channel [list stdout $handle] {
   puts $channel [format "eco: %d cells added, %d removed, %d resized, %d moved (%.2f%% of %d)" \
     $added $removed_cells $resized $moved $moved_share $placed_start]
   puts $channel [format "eco: scan chains %d to %d elements, spread %.1f%%" $shortest $longest $spread]
-  puts $channel [format "eco: tokenizer loop at SS %.1f ps before, %.1f ps at global route" $loop_before $loop_after]
-  puts $channel [format "eco: worst setup at SS %.1f ps before, %.1f ps at global route" $worst_before $worst_after]
+  puts $channel [format "eco: tokenizer loop at SS %.1f ps before, %.1f ps at global route before its repair, %.1f ps after" \
+    $loop_before $loop_global $loop_after]
+  puts $channel [format "eco: worst setup at SS %.1f ps before, %.1f ps at global route before its repair, %.1f ps after" \
+    $worst_before $worst_global $worst_after]
   puts $channel "eco: run time [expr {[clock seconds] - $start_time}] s with $::env(THREADS) threads"
 }
 close $handle

@@ -408,6 +408,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco1-1.rst
+   * - eco1-2
+     - ECO 1 patch on 76e444c
+     - ECO 1 repaired again on the global route, routed, closure round, sign-off run (FAIL on a stale row, slack open)
+     - -14.4
+     - -664.7
+     - -9.4 (FF)
+     - 0
+     - pass
+     - 12,702
+     - 89,257
+     - eco1-2.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two

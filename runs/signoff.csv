@@ -24,17 +24,17 @@ knysna_rp-eco1,bench_float_list_bytes_per_cycle,16
 knysna_rp-eco1,bench_int64_values_per_lane_cycle,1
 knysna_rp-eco1,bench_stream_end_ns,69339
 knysna_rp-eco1,bench_stream_start_ns,9400
-knysna_rp-eco1,cell_area_um2,12659.4
+knysna_rp-eco1,cell_area_um2,12701.8
 knysna_rp-eco1,core_area_um2,72669.6
 knysna_rp-eco1,die_area_um2,75163.4
 knysna_rp-eco1,excepted_endpoints,279
 knysna_rp-eco1,exceptions,13
-knysna_rp-eco1,hold_slack_ns,-0.013022
+knysna_rp-eco1,hold_slack_ns,-0.009399
 knysna_rp-eco1,max_delays_ns,10.9411
-knysna_rp-eco1,moved_pct,0.0607246
+knysna_rp-eco1,moved_pct,0.0784252
 knysna_rp-eco1,period_ns,0.9411
-knysna_rp-eco1,power_mw,106.169
-knysna_rp-eco1,setup_slack_ns,-0.041562
+knysna_rp-eco1,power_mw,106.179
+knysna_rp-eco1,setup_slack_ns,-0.014362
 knysna_rp-eco1,synth_cells,79518
 knysna_rp-eco1,timed_endpoints,53368
-knysna_rp-eco1,wire_length_um,828512
+knysna_rp-eco1,wire_length_um,828656
