@@ -519,9 +519,9 @@ Timing budgets
    * - Logic and wire in a stage
      - 778
    * - Reserve in the tokenizer loop for ECO 1
-     - 60
+     - 70
    * - Logic and wire in the tokenizer loop
-     - 718
+     - 708
 
 A macro read stage has 941 - 240 - 28 - 45 - 25 = 603 ps from the macro's
 output to the capturing flop (estimate), so only wire and buffering may stand
@@ -683,8 +683,11 @@ the cycle after the push, from registers. ECO 1 keeps that compare where it
 is. On a clamp the walk waits one cycle while the pushed level takes its
 parent's remainder, so the compare never enters the push data. The new
 select in front of the length stack is what the clamp costs the tokenizer
-loop. The base keeps 60 ps of the loop's routed setup slack at SS in reserve
-until the ECO 1 script has measured that cost on a routed database. The count
+loop. The base keeps 70 ps of the loop's routed setup slack at SS in reserve.
+The plan's first figure was 60 ps. Run eco1-2 then measured the cost of the
+ECO 1 script on the routed loop, from +35.8 ps in the base to -14.4 ps, and
+the reserve is that 50.2 ps with 20 ps to spare. Most of the cost is the
+copied cones of the script, not the clamp's own select. The count
 word's TRUNCATED bit and the summary's TRUNCATED flag are already defined and
 read 0 in the base.
 

@@ -53,7 +53,7 @@ if {[file extension $design] eq ".odb"} {
 
   # Report the tokenizer loop at the slow corner against the ECO 1 reserve
   # The loop runs between the cursor, the length stack and the walk's control
-  # flops. The plan keeps 60 ps of its routed slack for ECO 1.
+  # flops. The plan keeps 70 ps of its routed slack for ECO 1 (doc/spec.rst).
   set loop_flops {}
   foreach pattern {cursor* level_valid* level_top* level_remaining* level_kind* level_upper_zero*
                    mode* op_value* value_pending* value_emit* wait_match* key_seen* feature_state*
@@ -67,8 +67,8 @@ if {[file extension $design] eq ".odb"} {
   set loop_slack [get_property [lindex $loop_paths 0] slack]
   report_checks -path_delay max -corner slow -from $loop_flops -to $loop_flops -group_path_count 3 \
     -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/final_loop.txt
-  target tokenizer_loop_reserve [expr {$loop_slack >= 60.0}] \
-    [format "%.1f ps routed loop slack at SS over [llength $loop_flops] flops, against 60 ps kept for ECO 1" $loop_slack]
+  target tokenizer_loop_reserve [expr {$loop_slack >= 70.0}] \
+    [format "%.1f ps routed loop slack at SS over [llength $loop_flops] flops, against 70 ps kept for ECO 1" $loop_slack]
 
   # Report functional timing at each corner
   set report $reports/final_timing.txt

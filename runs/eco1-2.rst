@@ -148,6 +148,16 @@ The 16 counter flops hang on one ungated leaf between 34 and 53 um from its
 nearest register, and their shift links were repaired for hold at global
 route.
 
+The loop's reserve
+==================
+
+The base's loop has +35.8 ps routed at SS (droute-4), and ECO 1 on it ends at
+-14.4 ps, also at SS on a loop path. The script therefore costs the routed
+loop 50.2 ps, and the base's reserve becomes 70 ps, that cost with 20 ps to
+spare (``doc/spec.rst``, ``flow/final_report.tcl``). The plan's 60 ps is
+replaced. The base still misses it, and ``tokenizer_loop_reserve`` stays in
+``signoff/pending``.
+
 What failed or was not tried
 ============================
 
