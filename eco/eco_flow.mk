@@ -12,7 +12,7 @@ ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $
 
 # Rules for one revision, given its name
 define eco_revision
-.PHONY: $(1)-synth $(1)-table $(1)-route $(1)-final $(1)-signoff
+.PHONY: $(1)-synth $(1)-table $(1)-route $(1)-final $(1)-signoff $(1)-map
 
 $(1)-synth: build/$(1)/synth.v
 $(1)-table: build/$(1)/synth_table.tcl
@@ -23,6 +23,10 @@ $(1)-final: build/$(1)/final.gds
 $(1)-signoff: build/$(1)/final.gds
 	signoff run signoff/knysna_rp_$(1).toml --record -j $(SIGNOFF_JOBS) --out build/signoff_$(1) 2>&1 \
 	  | tee build/$(1)/logs/signoff.log
+
+# Map the revision's new and moved cells over the die
+$(1)-map: build/$(1)/final.gds
+	python3 flow/eco_map.py --start $$(ECO_START_$(1):.odb=.def) --revision build/$(1)/final.def --out build/$(1)/cells.png
 
 # Copy the sources and apply the revision's patches
 build/$(1)/src/design.json: eco/apply.sh $(DESIGN_JSON) $(RTL_FILES) $(wildcard eco/*/*.patch)

@@ -82,6 +82,16 @@ all SLVT except the capturing flop.
      - 828,511
      - 828,656
 
+.. image:: eco1-cells.png
+   :width: 600
+   :alt: new and moved cells of eco1-2 over the die
+
+The picture (``runs/eco1-cells.png``, written by ``make eco1-map`` with
+``flow/eco_map.py`` from the two DEF files) shows the 5,978 added cells in
+red and the 70 moved ones in blue. The copied tokenizer cones fill the middle
+of the die, and the copied scatter cones sit in the channels between the
+buffer banks in the west.
+
 Sign-off
 ========
 
