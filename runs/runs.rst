@@ -419,6 +419,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,702
      - 89,257
      - eco1-2.rst
+   * - eco2-1
+     - ECO 1 and ECO 2 patches on 76e444c
+     - ECO 2 on the eco1-2 database, routed, closure round, sign-off of frozen, equiv, slack and electrical (PARTIAL, slack open)
+     - -9.2
+     - -37.2
+     - -39.1 (FF)
+     - 0
+     - not run
+     -
+     -
+     - eco2-1.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
