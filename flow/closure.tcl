@@ -193,6 +193,44 @@ for {set round 1} {$round <= 6 && [loop_slack $loop_flops] < $loop_margin} {incr
   }
 }
 
+# Speed up the capturing flops of setup misses
+# The rounds above swap driving cells only, so a capturing flop stays LVT.
+# Its SLVT twin takes about 7 ps less setup time (eco1-2 probe, -14.4 to
+# -9.3 ps). A flop is kept faster only where its setup improves, its own hold
+# slack keeps 20 ps, the worst hold slack gets no worse and the SLVT share
+# stays under its cap.
+set capture_pins [lmap path [find_timing_paths -path_delay max -to [all_registers -data_pins] \
+                               -slack_max $setup_margin -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
+  get_property $path endpoint
+}]
+set summary [cell_summary]
+set slvt_cells [dict get $summary flavors SL]
+set logic_cells [dict get $summary logic_cells]
+set worst_hold [worst_slack min]
+set captured 0
+foreach pin $capture_pins {
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  set original [[$inst getMaster] getName]
+  set twin [vt_twin $original faster]
+  if {$twin eq "" || 100.0 * ($slvt_cells + 1) / $logic_cells >= $::env(CLOSURE_SLVT_CAP)} {
+    continue
+  }
+  set setup_before [get_property $pin slack_max]
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  if {[get_property $pin slack_max] > $setup_before && [get_property $pin slack_min] >= 20.0
+      && [worst_slack min] >= $worst_hold} {
+    incr captured
+    if {[string match *_SL $twin]} {
+      incr slvt_cells
+    }
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $original]
+  }
+}
+puts [format "closure: %d of %d capturing flops faster, setup %.1f ps, hold %.1f ps" \
+  $captured [llength $capture_pins] [worst_slack max] [worst_slack min]]
+
 # Mend hold
 foreach {delay margin direction guard_delay guard} [list min $hold_margin slower max 15.0] {
   for {set round 1} {$round <= 4 && [worst_slack $delay] < $margin} {incr round} {
