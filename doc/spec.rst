@@ -718,7 +718,10 @@ Each ECO is a script on the routed database (``flow/eco.tcl``), with its RTL,
 model and bench changes as patches in ``eco/eco1/`` and ``eco/eco2/`` that
 ``eco/apply.sh`` applies to a copy under ``build/``. New flops join existing
 clock leaves and scan chains, and the clock tree, macros, pins and grid stay
-as they are. At most 2% of the start's instances move. An instance counts as
+as they are. A new flop takes the leaf of the nearest register on its clock,
+at most eight new flops go on one leaf, and a flop more than 10 um from that
+register is placed beside it, so that the leaf's wire stays as short as the
+tree built it. Each new scan flop follows a chain member on its own leaf. At most 2% of the start's instances move. An instance counts as
 moved when it keeps its name and changes its place. Added instances, removed
 instances and Vt or size changes in place are counted apart and do not count
 as moves. Taps, decaps and fill are not instances in this count, since every

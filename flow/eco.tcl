@@ -304,10 +304,15 @@ foreach {source inst} [array get eco::inverters] {
 }
 eco::initial_places $new_insts
 
-# Hang each new flop on the leaf of the nearest register of its clock
+# Hang each new flop on the leaf of a nearby register of its clock
 # The nearest register behind the same clock gate, or on the same port when the
 # flop is ungated, gives the leaf net. A flop whose gate is new gets a copy of
-# the leaf gate on the nearest ungated leaf of that clock.
+# the leaf gate on the nearest ungated leaf of that clock. A leaf takes at most
+# eight new flops, and a flop more than 10 um from its register is moved beside
+# it, since eco2-1 hung 16 counter flops on one leaf up to 53 um away and their
+# clock pins reached 298 ps of slew.
+array set leaf_added {}
+set beside {}
 set leaf_gate_master ""
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -366,24 +371,43 @@ foreach key $added_registers {
     eco::attach [$inst findITerm CLK] [[$new_gates($new_gate) findITerm GCLK] getNet]
     continue
   }
-  set best ""
-  set best_distance -1
+
+  # Rank the registers by distance
+  set ranked {}
   foreach name $peers {
     set other [$block findInst $name]
     if {$other eq "NULL"} {
       continue
     }
     lassign [eco::center $other] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
+    lappend ranked [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+  }
+
+  # Take the nearest leaf with room
+  set best ""
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lassign $entry distance other
+    set leaf [[$other findITerm CLK] getNet]
+    if {![info exists leaf_added([$leaf getName])] || $leaf_added([$leaf getName]) < 8} {
       set best $other
       set best_distance $distance
+      break
     }
   }
+  if {$best eq ""} {
+    error "eco: no leaf with room for $key"
+  }
   set leaf [[$best findITerm CLK] getNet]
+  incr leaf_added([$leaf getName])
   eco::attach [$inst findITerm CLK] $leaf
   puts [format "eco: %s on leaf %s, %.1f um from %s" [$inst getName] [$leaf getName] \
     [expr {double($best_distance) / $dbu}] [$best getName]]
+
+  # Move a distant flop beside its register
+  if {$best_distance > 10 * $dbu} {
+    $inst setLocation {*}[$best getLocation]
+    lappend beside $inst
+  }
 }
 
 # Stitch each new scan flop after a nearby flop of its clock
@@ -498,11 +522,28 @@ proc legalize {{spread 0}} {
     $inst setPlacementStatus PLACED
   }
 }
+# Spread the cells with the moved flops held beside their registers
 array set movable {}
 foreach inst $new_insts {
   set movable([$inst getName]) 1
 }
+foreach inst $beside {
+  unset movable([$inst getName])
+}
 legalize 1
+
+# Legalize the moved flops alone
+array unset movable
+foreach inst $beside {
+  set movable([$inst getName]) 1
+}
+if {[llength $beside]} {
+  legalize
+  puts "eco: [llength $beside] new flops moved beside their registers"
+}
+foreach inst $new_insts {
+  set movable([$inst getName]) 1
+}
 check_placement -verbose
 puts "eco: [llength $new_insts] new cells placed after [expr {[clock seconds] - $start_time}] s"
 

@@ -96,9 +96,9 @@
 +  endtask
 +
 +  // Check every summary's flags, and the count words of whole cases
-+  // These rules come from the interface guide alone, apart from the model's words.
++  // These rules come from the interface guide alone. No word counts before reset.
 +  always @(posedge clk) begin
-+    if (feat_valid && feat_ready) begin
++    if (checks_on && feat_valid && feat_ready) begin
 +      if (!feat_summary) begin
 +        if (slots_known && image_index < 1024 && count_slot[image_index] && feat_data[COUNT_TRUNCATED]) begin
 +          marked_in_record++;
