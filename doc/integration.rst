@@ -292,21 +292,28 @@ clock edge at ``clk`` into a 10 fF load.
      - 331.1
      - 209.7
 
-The ECO 1 revision's models, written from the database of run eco1-2 by
-``make handoff-eco1``, move the outputs by a few picoseconds.
+The ECO revisions' models, written by ``make handoff-eco1`` from the
+database of run eco1-3 and by ``make handoff-eco2`` from that of run eco2-2,
+move the outputs by a few picoseconds.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (ps)
-     - SS
-     - FF
+     - ECO 1, SS
+     - ECO 1, FF
+     - ECO 2, SS
+     - ECO 2, FF
    * - Latest functional output (``rec_ready``)
      - 708.4
      - 450.1
+     - 688.7
+     - 436.1
    * - Earliest functional output
      - 334.2 (``feat_data[63]``)
      - 211.7 (``feat_data[56]``)
+     - 335.5 (``feat_data[63]``)
+     - 213.1 (``feat_data[56]``)
 
 The models are written from the functional constraints with no driving cell
 on ``clk`` and ``reg_clk``. ``write_timing_model`` counts a clock port's

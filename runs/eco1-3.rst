@@ -5,7 +5,8 @@ Run eco1-3: faster capturing flops in the ECO 1 closure round
 This run repeated only the closure round, its application and the GDS of
 ECO 1 on the detailed route of run eco1-2 (``make eco1-final`` with the
 routed database kept), and then ran ``signoff run --record`` on it. Placement
-and every wire are those of eco1-2.
+and every wire are those of eco1-2. The closure round is that of commit
+ee95852.
 
 Cause
 =====
@@ -69,14 +70,39 @@ closure round did not take, because its flop trial for hold keeps a twin only
 while the worst setup slack stays positive, and the revision's is not. The
 rest of the miss needs a delay cell, and so a routing change.
 
+Sign-off
+========
+
+The first sign-off run of this database ran beside ECO 2's detailed routing,
+and the kernel killed the routing check's OpenROAD for memory (exit -9). The
+run was repeated with ``make eco1-signoff`` on a machine shared only with the
+ECO 2 sign-off (``build/signoff_eco1``, ``--record -j 6``)::
+
+  OPEN  slack        37 of 42 items passed
+  fail setup/func/SS: -0.009347 ns (at least 0), u_tokenizer.cursor_select[9]$_SDFFE_PP0P_/QN to u_tokenizer.cursor[4]$_SDFFE_PP0P_/D; 66 of 26518 endpoints miss
+  fail hold/func/FF: -0.009635 ns (at least 0), rec_data[43] to u_ingress.pin_data[43]$_DFF_P_/D; 2 of 26472 endpoints miss
+  PASS  routing      6 of 6 items passed
+  SIGNOFF OPEN knysna_rp-eco1 (not signed off): 28 passed; open: slack
+
+Every other group passed, frozen, equivalence, LVS, DRC, electrical,
+gate-level simulation and mutants included. ``make handoff-eco1`` wrote the
+views again from this database, and its models give the same output figures
+as those of eco1-2.
+
 What failed or was not checked
 ==============================
 
-The first sign-off run of this database ran beside ECO 2's detailed routing.
-The kernel killed the routing check's OpenROAD for memory (exit -9), and the
-run ended SIGNOFF FAIL on that check. Every other group passed except slack,
-which is open on the figures above.
+ECO 1 is not signed off. Its setup miss is in the tokenizer loop, whose
+every cell on the worst path is now SLVT, so the closure round has nothing
+left to swap there. The hold miss on ``rec_data[43]`` needs a delay cell.
+Both need a repair after detailed routing with a routing change, which the
+flow does not have. ECO 2's stage, which repeats the repair on the global
+route on this database, brought both the loop and that input into margin
+(``runs/eco2-2.rst``), so a second repair pass in the ECO 1 stage is the
+first thing to try.
 
-Not done: the flop trial's guard for hold was left as it is, since ECO 2 was
-being routed from this database at the time, and changing the round again
-would have changed its start.
+The flop trial's guard for hold was left as it is, since ECO 2 was being
+routed from this database at the time, and changing the round again would
+have changed its start. The bench fix of eco2-2 (no feature word judged
+before the first core reset) came after this sign-off run, whose gate-level
+simulation passed without it.

@@ -430,6 +430,28 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco2-1.rst
+   * - eco1-3
+     - ECO 1 patch on 76e444c
+     - Closure round of eco1-2 again with faster capturing flops, sign-off run (OPEN, slack)
+     - -9.3
+     - -200.8
+     - -9.6 (FF)
+     - 0
+     - pass
+     - 12,702
+     - 89,257
+     - eco1-3.rst
+   * - eco2-2
+     - ECO 1 and ECO 2 patches on 76e444c
+     - ECO 2 on the eco1-3 database with new flops beside their leaves, routed, closure round, sign-off run (PASS)
+     - +5.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - pass
+     - 12,753
+     - 89,667
+     - eco2-2.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
