@@ -728,6 +728,16 @@ as moves. Taps, decaps and fill are not instances in this count, since every
 revision fills its rows again. The sign-off configuration of each revision
 states this limit as ``moved_pct``.
 
+After its detailed route, each revision runs the base's closure round of Vt
+twins. A setup or hold miss that the round leaves is then repaired on the
+routed database by ``flow/route_repair.tcl``. It sizes cells on the failing
+setup paths to stronger drives of the same Vt and puts a buffer or delay cell
+in front of each hold miss. Every trial is judged on the extracted wires of
+the detailed route and kept only where it helps without making the other
+check worse. The changed cells are legalized with every other cell locked,
+and only the nets on them are routed again. A revision with no miss keeps
+its routed database as it is.
+
 Verification
 ============
 

@@ -8,6 +8,10 @@ ECO_TIMEOUT ?= 4h
 ECO_SYNTH_TIMEOUT ?= 30m
 ECO_START_eco1 := build/base/final.odb
 ECO_START_eco2 := build/eco1/final.odb
+REPAIR_SETUP_MARGIN ?= 3
+REPAIR_HOLD_MARGIN ?= 5
+REPAIR_SETUP_ROUNDS ?= 4
+export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS
 ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Rules for one revision, given its name
@@ -65,9 +69,31 @@ build/$(1)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl build/$(1)/drou
 	  CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
 	  | tee build/$(1)/logs/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
 
-build/$(1)/final.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure_swaps.txt
-	FLOW_DIR=build/$(1) $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
+build/$(1)/closure.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure_swaps.txt
+	FLOW_DIR=build/$(1) CLOSURE_OUTPUT=closure $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
 	  | tee build/$(1)/logs/closure_apply.log | grep -E '^closure:|ERROR|^Error'
+
+# Repair what the round leaves by size and delay cells, and route again
+# Where the round leaves a miss, the repair writes a new global route under
+# repair/, which the base flow's detailed routing stage and closure round
+# take to the final database. Otherwise the closure database is final.
+build/$(1)/final.odb: flow/route_repair.tcl flow/droute.tcl flow/closure.tcl flow/closure_apply.tcl \
+  flow/platform.tcl build/$(1)/closure.odb
+	rm -rf build/$(1)/repair build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v
+	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) flow/route_repair.tcl 2>&1 \
+	  | tee build/$(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'
+	if test -s build/$(1)/repair/route.odb; then \
+	  FLOW_DIR=build/$(1)/repair CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/droute.tcl 2>&1 \
+	    | tee build/$(1)/logs/repair_droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error' && \
+	  FLOW_DIR=build/$(1)/repair SDC_FILE=build/$(1)/src/$(SDC_FILE) CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
+	    CLOSURE_PATH_CELLS=100 CLOSURE_SETUP_ROUNDS=8 CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
+	    | tee build/$(1)/logs/repair_closure.log | grep -E '^closure:|^worst|ERROR|^Error' && \
+	  FLOW_DIR=build/$(1)/repair $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
+	    | tee build/$(1)/logs/repair_closure_apply.log | grep -E '^closure:|ERROR|^Error' && \
+	  mv build/$(1)/repair/final.odb build/$(1)/repair/final.def build/$(1)/repair/final.v build/$(1)/; \
+	fi
+	test -s $$@
 
 # Stream the GDS as the base flow does, from the revision's own folder
 build/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

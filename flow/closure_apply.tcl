@@ -22,8 +22,13 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "closure: applied $count master changes"
 
-# Write the final database
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $flow_dir/final.v
-puts "closure: wrote $flow_dir/final.odb"
+# Write the database
+# The revisions repair after detailed routing, so their round writes a
+# closure database for that stage and no final files.
+set output [expr {[info exists ::env(CLOSURE_OUTPUT)] ? $::env(CLOSURE_OUTPUT) : "final"}]
+write_db $flow_dir/$output.odb
+if {$output eq "final"} {
+  write_def $flow_dir/final.def
+  write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $flow_dir/final.v
+}
+puts "closure: wrote $flow_dir/$output.odb"
