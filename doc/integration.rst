@@ -293,7 +293,7 @@ clock edge at ``clk`` into a 10 fF load.
      - 209.7
 
 The ECO revisions' models, written by ``make handoff-eco1`` from the
-database of run eco1-3 and by ``make handoff-eco2`` from that of run eco2-2,
+database of run eco1-4 and by ``make handoff-eco2`` from that of run eco2-2,
 move the outputs by a few picoseconds.
 
 .. list-table::
@@ -305,12 +305,12 @@ move the outputs by a few picoseconds.
      - ECO 2, SS
      - ECO 2, FF
    * - Latest functional output (``rec_ready``)
-     - 708.4
-     - 450.1
+     - 698.2
+     - 447.9
      - 688.7
      - 436.1
    * - Earliest functional output
-     - 334.2 (``feat_data[63]``)
+     - 333.3 (``feat_data[63]``)
      - 211.7 (``feat_data[56]``)
      - 335.5 (``feat_data[63]``)
      - 213.1 (``feat_data[56]``)

@@ -452,6 +452,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,753
      - 89,667
      - eco2-2.rst
+   * - eco1-4
+     - ECO 1 patch on 76e444c
+     - Repair after detailed routing on eco1-3 (sizing, delay cells, second repair on a new global route), routed again, closure round, sign-off run (OPEN, slack)
+     - -4.7
+     - -24.8
+     - +5.2 (FF)
+     - 0
+     - pass
+     - 12,734
+     - 89,592
+     - eco1-4.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
