@@ -156,10 +156,24 @@ The sizing that would close it on the old wires could only be routed by a
 full new route, which moved the loop's wires and lost about 8 ps of it. The
 incremental route of only the changed nets, which would keep the gain, still
 had 1,788 violations in its third pass when it stopped on DRT-1231. Its violations were not located, since
-the router writes its report only at the end. The next attempt should route
-the changed nets incrementally again with the nets of pins without access
-destroyed too, as the kit's notes advise, and read the violation report of
-a short run to find where the 1,800 violations sit.
+the router writes its report only at the end.
+
+A probe after the sign-off run loaded the eco1-3 closure database, changed
+no cell, took the fill out and placed it again, and ran the detailed router
+incrementally for its first pass (``/tmp`` script, ``build/incr_probe``, 8
+threads). It found no violation in the first fifth of the pass and 1,691 by
+its end::
+
+  Completing 30% with 661 violations.
+  Completing 100% with 1691 violations.
+  [INFO DRT-0199]   Number of violations = 1691.
+
+So the violations of the incremental route do not come from the repair's
+changes. They come from reloading the routed database into the router, or
+from the fill placed again, and the same cause likely explains the million
+violations of run eco1-trial. The next attempt should read the router's
+report of such a probe, by type and place, and try the incremental route with
+the fill kept in place.
 
 ECO 2 (run eco2-2) was built on the database of eco1-3, not on this one. Its
 sign-off stands for that start. The ``eco2`` targets now rebuild ECO 2 from
