@@ -168,6 +168,9 @@ its end::
   Completing 100% with 1691 violations.
   [INFO DRT-0199]   Number of violations = 1691.
 
+Its second pass still counted 1,691 at 80%, after 33 minutes, and was
+stopped then to end the session, so no violation report was written.
+
 So the violations of the incremental route do not come from the repair's
 changes. They come from reloading the routed database into the router, or
 from the fill placed again, and the same cause likely explains the million
