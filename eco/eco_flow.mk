@@ -74,20 +74,22 @@ build/$(1)/closure.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/clos
 	FLOW_DIR=build/$(1) CLOSURE_OUTPUT=closure $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
 	  | tee build/$(1)/logs/closure_apply.log | grep -E '^closure:|ERROR|^Error'
 
-# Repair what the round leaves by size and delay cells, and route again
-# Where the round leaves a miss, the repair writes a new global route under
-# repair/, which the base flow's detailed routing stage and closure round
-# take to the final database. Otherwise the closure database is final.
-build/$(1)/final.odb: flow/route_repair.tcl flow/droute.tcl flow/closure.tcl flow/closure_apply.tcl \
-  flow/platform.tcl build/$(1)/closure.odb
+# Repair what the round leaves on its extracted wires and route the change
+# Where the round leaves a setup or hold miss, cells on the failing paths take
+# stronger drives and the hold misses take delay cells. Only the nets that the
+# change frees are routed again, under repair/ with the fill in place, and a
+# closure round of its own takes the result to the final database. Otherwise
+# the closure database is final.
+build/$(1)/final.odb: flow/route_repair.tcl flow/route_sizing.tcl flow/route_incremental.tcl \
+  flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure.odb
 	rm -rf build/$(1)/repair build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v
 	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) flow/route_repair.tcl 2>&1 \
 	  | tee build/$(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'
 	if test -s build/$(1)/repair/route.odb; then \
-	  FLOW_DIR=build/$(1)/repair CORNERS="$(ROUTE_CORNERS)" THREADS=$(DROUTE_THREADS) \
-	    $(OPENROAD) -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/droute.tcl 2>&1 \
-	    | tee build/$(1)/logs/repair_droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error' && \
+	  FLOW_DIR=build/$(1) THREADS=$(DROUTE_THREADS) timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash \
+	    -threads $(DROUTE_THREADS) -exit flow/route_incremental.tcl 2>&1 \
+	    | tee build/$(1)/logs/route_incremental.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error' && \
 	  FLOW_DIR=build/$(1)/repair SDC_FILE=build/$(1)/src/$(SDC_FILE) CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
 	    CLOSURE_PATH_CELLS=100 CLOSURE_SETUP_ROUNDS=8 CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
 	    | tee build/$(1)/logs/repair_closure.log | grep -E '^closure:|^worst|ERROR|^Error' && \

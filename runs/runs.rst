@@ -485,6 +485,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco1-5.rst
+   * - eco1-6
+     - ECO 1 patch on 76e444c
+     - eco1-5's sized database routed in detail with the clock nets' non-default rules lifted, closure round, sign-off run (PASS)
+     - +2.6
+     - 0
+     - +7.1 (FF)
+     - 0
+     - pass
+     - 12,705
+     -
+     - eco1-6.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two

@@ -1,0 +1,101 @@
+# Knysna-RP incremental detailed routing of a repaired revision
+
+source [file join [file dirname [info script]] platform.tcl]
+set start_time [clock seconds]
+set route_dir $flow_dir/repair
+set reports $route_dir/reports
+file mkdir $reports
+load_design $route_dir/route.odb
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# Lift the clock nets' non-default rules for the route
+# Read back, a routed database showed the router about 1,400 spacing
+# violations between the clock nets' cell pins and the supply rails, which the
+# sign-off deck does not flag and no pass mends (runs/eco1-5.rst). They come
+# from the tree's double-spacing rules. With the rules lifted the router sees
+# only real violations, and the rules go back on the nets before the write.
+set lifted {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set lifted [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "route_incremental: [dict size $lifted] non-default rules lifted"
+
+# Route the nets without wires in detail
+# The router can stop on a pin of an untouched net that has lost its access
+# point (DRT-1231). That net's wire is destroyed too and the route runs again.
+proc route_unrouted_nets {} {
+  global reports block
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set log $reports/droute_attempt_$attempt.log
+    set command [list detailed_route -output_drc $reports/droute_drc.rpt \
+                   -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "route_incremental: cannot find $inst_name after DRT-1231"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route_incremental: attempt $attempt stopped on $inst_name/$pin_name, wire of [$net getName] destroyed"
+  }
+  error "route_incremental: detailed routing stopped four times"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+puts "route_incremental: $unrouted nets to route"
+route_unrouted_nets
+puts "route_incremental: detailed routing done after [expr {[clock seconds] - $start_time}] s"
+
+# Count the router's violations
+set handle [open $reports/droute_drc.rpt]
+set violations 0
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $handle
+puts "route_incremental: $violations router violations"
+
+# Repair antennas once, and route again
+if {[check_antennas -report_file $reports/route_incremental_antennas.txt]} {
+  repair_antennas
+  route_unrouted_nets
+  if {[check_antennas -report_file $reports/route_incremental_antennas.txt]} {
+    puts "route_incremental: antenna violations remain after one round"
+  }
+}
+
+# Put the non-default rules back
+foreach {name rule} $lifted {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+# Connect the supplies and write the database for the closure round
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+write_db $route_dir/droute.odb
+puts "route_incremental: wrote $route_dir/droute.odb after [expr {[clock seconds] - $start_time}] s"
