@@ -293,10 +293,12 @@ four-state-bad: $(FLOW_DIR)/final.odb
 	grep -qE '^four_state: reg_ack .* FAIL$$' $(LOGS)/four_state_bad.log
 	@echo "four-state-bad: the cut reg_ack flop was refused as expected"
 
+# Sign off the three revisions and check their views
 signoff:
 	@passed=0; failed=0; \
 	for step in signoff-run final-report final-report-bad scan-shift scan-shift-bad four-state four-state-bad \
-	    handoff-base pin-order-check-base pin-order-check-bad; do \
+	    handoff-base pin-order-check-base pin-order-check-bad \
+	    eco1-signoff handoff-eco1 pin-order-check-eco1 eco2-signoff handoff-eco2 pin-order-check-eco2; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \

@@ -293,7 +293,7 @@ clock edge at ``clk`` into a 10 fF load.
      - 209.7
 
 The ECO revisions' models, written by ``make handoff-eco1`` from the
-database of run eco1-4 and by ``make handoff-eco2`` from that of run eco2-2,
+database of run eco1-6 and by ``make handoff-eco2`` from that of run eco2-2,
 move the outputs by a few picoseconds.
 
 .. list-table::
@@ -305,13 +305,13 @@ move the outputs by a few picoseconds.
      - ECO 2, SS
      - ECO 2, FF
    * - Latest functional output (``rec_ready``)
-     - 698.2
-     - 447.9
+     - 707.8
+     - 449.7
      - 688.7
      - 436.1
    * - Earliest functional output
-     - 333.3 (``feat_data[63]``)
-     - 211.7 (``feat_data[56]``)
+     - 334.8 (``feat_data[63]``)
+     - 212.2 (``feat_data[56]``)
      - 335.5 (``feat_data[63]``)
      - 213.1 (``feat_data[56]``)
 

@@ -496,6 +496,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,705
      -
      - eco1-6.rst
+   * - eco2-3
+     - ECO 2 patch on 76e444c
+     - ECO 2 on eco1-6: full new route stopped after the ECO stage (loop -22.1 at global route), then an incremental trial stopped in its first detailed pass at 1.4 million router violations
+     - -22.1 (loop, global route)
+     -
+     -
+     -
+     - 1.4 million router violations (trial)
+     -
+     -
+     - eco2-3.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
