@@ -507,6 +507,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco2-3.rst
+   * - eco2-4
+     - ECO 2 patch on 76e444c
+     - eco2-3's full-route ECO stage database routed in detail, closure round, repair stage with its incremental route, closure round
+     - -16.3
+     - -295
+     - +5.6 (FF)
+     - 0
+     - pass
+     -
+     -
+     - eco2-4.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
