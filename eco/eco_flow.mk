@@ -8,6 +8,8 @@ ECO_TIMEOUT ?= 4h
 ECO_SYNTH_TIMEOUT ?= 30m
 ECO_START_eco1 := build/base/final.odb
 ECO_START_eco2 := build/eco1/final.odb
+ECO_ROUTE_eco1 ?= full
+ECO_ROUTE_eco2 ?= full
 REPAIR_SETUP_MARGIN ?= 3
 REPAIR_HOLD_MARGIN ?= 5
 REPAIR_SETUP_ROUNDS ?= 4
@@ -49,17 +51,33 @@ build/$(1)/synth_table.tcl: flow/eco_cones.tcl flow/platform.tcl build/$(1)/synt
 	FLOW_DIR=build/$(1) $(ECO_OPENROAD) flow/eco_cones.tcl 2>&1 | tee build/$(1)/logs/eco_table.log \
 	  | grep -E '^eco:|ERROR|^Error'
 
+# Extract the start database in a run of its own
+build/$(1)/start.spef: flow/extract.tcl flow/platform.tcl $$(ECO_START_$(1))
+	mkdir -p build/$(1)/logs
+	EXTRACT_DESIGN=$$(ECO_START_$(1)) EXTRACT_SPEF=$$@ $$(RUN_OPENROAD) flow/extract.tcl 2>&1 \
+	  | tee build/$(1)/logs/extract.log | grep -E '^extract:|ERROR|^Error'
+	test -s $$@
+
 # Patch the start database with the changed cones, place them and route globally
-build/$(1)/route.odb: flow/eco.tcl flow/eco_cones.tcl flow/platform.tcl build/$(1)/synth_table.tcl $$(ECO_START_$(1))
-	FLOW_DIR=build/$(1) ECO_START=$$(ECO_START_$(1)) SDC_FILE=build/$(1)/src/$(SDC_FILE) \
+build/$(1)/route.odb: flow/eco.tcl flow/eco_cones.tcl flow/fill_restore.tcl flow/platform.tcl \
+  build/$(1)/synth_table.tcl build/$(1)/start.spef $$(ECO_START_$(1))
+	FLOW_DIR=build/$(1) ECO_START=$$(ECO_START_$(1)) ECO_ROUTE=$$(ECO_ROUTE_$(1)) SDC_FILE=build/$(1)/src/$(SDC_FILE) \
 	  CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/eco.tcl 2>&1 \
 	  | tee build/$(1)/logs/eco.log | grep -E '^eco:|ERROR|^Error'
 
 # Route in detail and close with the base flow's own stages
+# A revision routed incrementally keeps its fill and the start's wires, and
+# only the nets without wires are routed, with the clock rules lifted.
 build/$(1)/droute.odb: private THREADS = $(DROUTE_THREADS)
+ifeq ($$(ECO_ROUTE_$(1)),incremental)
+build/$(1)/droute.odb: flow/route_incremental.tcl flow/platform.tcl build/$(1)/route.odb
+	FLOW_DIR=build/$(1) ROUTE_DIR=build/$(1) $$(RUN_OPENROAD) flow/route_incremental.tcl 2>&1 \
+	  | tee build/$(1)/logs/droute.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error'
+else
 build/$(1)/droute.odb: flow/droute.tcl flow/platform.tcl build/$(1)/route.odb
 	FLOW_DIR=build/$(1) CORNERS="$(ROUTE_CORNERS)" $$(RUN_OPENROAD) flow/droute.tcl 2>&1 \
 	  | tee build/$(1)/logs/droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error'
+endif
 
 # The revision keeps no reserve in the loop, so the loop's margin is the setup margin.
 # Its setup misses are wider than the base's, so every cell of a failing path
@@ -80,7 +98,7 @@ build/$(1)/closure.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/clos
 # change frees are routed again, under repair/ with the fill in place, and a
 # closure round of its own takes the result to the final database. Otherwise
 # the closure database is final.
-build/$(1)/final.odb: flow/route_repair.tcl flow/route_sizing.tcl flow/route_incremental.tcl \
+build/$(1)/final.odb: flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl flow/route_incremental.tcl \
   flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure.odb
 	rm -rf build/$(1)/repair build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v
 	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \

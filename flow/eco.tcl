@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] eco_cones.tcl]
+source [file join [file dirname [info script]] fill_restore.tcl]
 set start_time [clock seconds]
 set revision [file tail $flow_dir]
 set reports $flow_dir/reports
@@ -13,7 +14,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set routed [grt::have_detailed_routes]
-puts "eco: $revision starts from $::env(ECO_START), [expr {$routed ? {routed} : {placed only}}]"
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$route_mode ni {full incremental}} {
+  error "eco: ECO_ROUTE is $route_mode, not full or incremental"
+}
+puts "eco: $revision starts from $::env(ECO_START), [expr {$routed ? "routed, $route_mode route" : {placed only}}]"
 
 # Read the constraints against the built tree
 # A placed start has no tree yet, so its clocks stay ideal.
@@ -23,14 +28,15 @@ if {$routed} {
   set_propagated_clock [all_clocks]
 }
 
-# Extract the routed wires, or estimate them on a placed start
-if {$routed} {
-  define_process_corner -ext_model_index 0 typical
-}
+# Read the start's extracted wires, or estimate them on a placed start
+# The extractor rewrites every wire it reads and drops the router's patches,
+# so the start is extracted in a run of its own (flow/extract.tcl) and this
+# session, which writes the database, only reads the result.
 proc load_parasitics {routed corners path} {
   if {$routed} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $path
+    if {![file exists $path]} {
+      error "eco: $path is missing, extract the start database first"
+    }
     foreach corner $corners {
       read_spef -corner $corner $path
     }
@@ -66,11 +72,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Record each net's pins and their places before the change
+# Record each net's pins, their places and masters before the change
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
   }
   return [lsort $pins]
 }
@@ -81,7 +88,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Remove the fill
+# Record and remove the fill
+set fill [record_fill]
 remove_fillers
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
@@ -597,12 +605,79 @@ check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: repair done after [expr {[clock seconds] - $start_time}] s"
 
+# Keep the start's wires on unchanged nets
+# The fill goes back where it stood around the changed cells, and only the
+# nets whose pins, places or masters changed lose their wires. The global
+# router's incremental mode reads the kept wires and routes only those nets.
+# A full global route here gave every net new guides that its kept wires
+# did not follow, and the detailed router then found over a million
+# violations (runs/eco2-3.rst). The repair on the global route is left to
+# the closure round and the repair stage.
+if {$routed && $route_mode eq "incremental"} {
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+  global_route -start_incremental
+  set changed {}
+  set vacated {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start_place($name)]} {
+      lappend changed $inst
+      continue
+    }
+    lassign $start_place($name) x y start_master
+    if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] ne $start_place($name)} {
+      lappend changed $inst
+      dict lappend vacated {*}[master_span $start_master $x $y]
+    }
+  }
+  foreach {name place} [array get start_place] {
+    if {[$block findInst $name] eq "NULL"} {
+      lassign $place x y start_master
+      dict lappend vacated {*}[master_span $start_master $x $y]
+    }
+  }
+  lassign [restore_fill $fill $changed $vacated $revision] restored gap_cells
+  puts "eco: [llength $changed] cells changed, $restored of [llength $fill] fill cells put back, $gap_cells fillers in the gaps"
+  check_placement -verbose
+
+  # Free the changed nets for the router
+  # The edits came before the incremental mode started, so each changed net
+  # has one pin taken off and put back, which marks it for the router.
+  set destroyed 0
+  set changed_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists start_nets($name)] && $start_nets($name) eq [net_signature $net]} {
+      continue
+    }
+    incr changed_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "eco: wires of $destroyed of $changed_nets changed nets destroyed"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  puts "eco: global routing done after [expr {[clock seconds] - $start_time}] s"
+}
+
 # Route the revision globally from scratch
 # An incremental detailed route of this database ran into over a million
-# violations twice (runs/eco1-trial.rst). Every signal wire is therefore
-# destroyed here, and the base flow's detailed routing stage routes the
-# revision from a full global route, as the kit's notes advise for ECOs.
-if {$routed} {
+# violations twice (runs/eco1-trial.rst). In the full route mode every signal
+# wire is therefore destroyed here, and the base flow's detailed routing
+# stage routes the revision from a full global route, as the kit's notes
+# advise for ECOs.
+if {$routed && $route_mode eq "full"} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
   set destroyed 0
@@ -643,7 +718,7 @@ proc reroute {stage} {
 }
 set loop_global $loop_placed
 set worst_global [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$routed} {
+if {$routed && $route_mode eq "full"} {
   estimate_parasitics -global_routing
   set loop_global [loop_slack]
   set worst_global [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -726,7 +801,26 @@ write_db $flow_dir/route.odb
 puts "eco: wrote $flow_dir/route.odb after [expr {[clock seconds] - $start_time}] s"
 
 # Measure the loop on global-route parasitics
-estimate_parasitics -global_routing
+# In the incremental mode the kept wires take their extracted parasitics and
+# the freed nets a placement estimate, since the estimator does not read the
+# incremental global route.
+if {$routed && $route_mode eq "incremental"} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $flow_dir/start.spef
+  }
+  est::set_parasitics_src placement
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      set sta_net [sta::find_net [$net getName]]
+      if {$sta_net ne "NULL"} {
+        est::estimate_parasitic_net $sta_net
+      }
+    }
+  }
+} else {
+  estimate_parasitics -global_routing
+}
 set loop_after [loop_slack]
 set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 report_checks -path_delay max -corner slow -from [get_cells u_tokenizer.cursor_select*] \

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 set start_time [clock seconds]
-set route_dir $flow_dir/repair
+
+# Route the repair stage's folder unless told otherwise
+set route_dir [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "$flow_dir/repair"}]
 set reports $route_dir/reports
 file mkdir $reports
 load_design $route_dir/route.odb

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] route_sizing.tcl]
+source [file join [file dirname [info script]] fill_restore.tcl]
 set start_time [clock seconds]
 load_design $flow_dir/closure.odb
 set block [ord::get_db_block]
@@ -36,16 +37,9 @@ if {$setup_start >= 0.0 && $hold_start >= 0.0} {
 file mkdir $reports
 
 # Record every cell and the fill before the change
-# The decaps carry M1 shapes that the routed wires were drawn around. Fill
-# placed again would land elsewhere under wires kept in place, so the fill
-# goes back where it stood.
-set fill {}
+set fill [record_fill]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set before([$inst getName]) [list [$master getName] [$inst getPlacementStatus] {*}[$inst getLocation]]
-  if {[$master isFiller]} {
-    lappend fill [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
-  }
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation]]
 }
 puts "route_repair: [llength $fill] fill cells recorded"
 
@@ -79,88 +73,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Return the spans of a list that a second list leaves free
-proc subtract_spans {spans taken} {
-  foreach cut $taken {
-    lassign $cut cut_low cut_high
-    set rest {}
-    foreach span $spans {
-      lassign $span low high flavor
-      if {$cut_high <= $low || $cut_low >= $high} {
-        lappend rest $span
-        continue
-      }
-      if {$low < $cut_low} {
-        lappend rest [list $low $cut_low $flavor]
-      }
-      if {$cut_high < $high} {
-        lappend rest [list $cut_high $high $flavor]
-      }
-    }
-    set spans $rest
-  }
-  return $spans
-}
-
 # Put back the fill that no changed cell covers
-# The placer takes no account of fill, so the gaps are found here. A gap is
-# what the changed cells and the dropped fill covered before and the changed
-# cells do not cover now.
-set covered {}
 set vacated {}
 foreach inst $changed {
-  set box [$inst getBBox]
-  dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
   set name [$inst getName]
   if {[info exists before($name)]} {
     lassign $before($name) master_name status x y
-    regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> flavor
-    set width [[[ord::get_db] findMaster $master_name] getWidth]
-    dict lappend vacated $y [list $x [expr {$x + $width}] $flavor]
+    dict lappend vacated {*}[master_span $master_name $x $y]
   }
 }
-set restored 0
-foreach record $fill {
-  lassign $record name master location orient
-  lassign $location x y
-  set width [$master getWidth]
-  set span [list $x [expr {$x + $width}] {}]
-  if {[dict exists $covered $y] && [subtract_spans [list $span] [dict get $covered $y]] ne [list $span]} {
-    regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor
-    dict lappend vacated $y [list $x [expr {$x + $width}] $flavor]
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
+lassign [restore_fill $fill $changed $vacated route_repair] restored gap_cells
 puts "route_repair: [llength $changed] cells changed, $restored of [llength $fill] fill cells put back"
-
-# Fill the gaps with plain fillers of the flavor that stood there
-# A plain filler has no M1 shape, so it cannot touch a wire kept in place.
-set row_orient {}
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set site [[[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R] getWidth]
-set gap_cells 0
-dict for {y spans} $vacated {
-  set taken [expr {[dict exists $covered $y] ? [dict get $covered $y] : {}}]
-  foreach gap [subtract_spans $spans $taken] {
-    lassign $gap low high flavor
-    for {set x $low} {$x < $high} {incr x $width} {
-      set master [[ord::get_db] findMaster [expr {$high - $x >= 2 * $site ? "FILLER" : "FILLERxp5"}]_ASAP7_75t_$flavor]
-      set width [$master getWidth]
-      set inst [odb::dbInst_create $block $master route_repair_fill_$gap_cells]
-      $inst setOrient [dict get $row_orient $y]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr gap_cells
-    }
-  }
-}
 puts "route_repair: $gap_cells fillers in the gaps"
 check_placement -verbose
 

@@ -10,14 +10,14 @@ knysna_rp-base,core_area_um2,72669.6
 knysna_rp-base,die_area_um2,75163.4
 knysna_rp-base,excepted_endpoints,279
 knysna_rp-base,exceptions,13
-knysna_rp-base,hold_slack_ns,0.003493
+knysna_rp-base,hold_slack_ns,0.003461
 knysna_rp-base,max_delays_ns,10.9411
 knysna_rp-base,period_ns,0.9411
-knysna_rp-base,power_mw,105.362
-knysna_rp-base,setup_slack_ns,0.003126
+knysna_rp-base,power_mw,105.355
+knysna_rp-base,setup_slack_ns,0.003089
 knysna_rp-base,synth_cells,79983
 knysna_rp-base,timed_endpoints,53320
-knysna_rp-base,wire_length_um,798257
+knysna_rp-base,wire_length_um,798463
 knysna_rp-eco1,bench_cycles,73838
 knysna_rp-eco1,bench_float_bytes_per_cycle,15.721
 knysna_rp-eco1,bench_float_list_bytes_per_cycle,16
