@@ -609,10 +609,8 @@ puts "eco: repair done after [expr {[clock seconds] - $start_time}] s"
 # The fill goes back where it stood around the changed cells, and only the
 # nets whose pins, places or masters changed lose their wires. The global
 # router's incremental mode reads the kept wires and routes only those nets.
-# A full global route here gave every net new guides that its kept wires
-# did not follow, and the detailed router then found over a million
-# violations (runs/eco2-3.rst). The repair on the global route is left to
-# the closure round and the repair stage.
+# The repair on the global route is left to the closure round and the repair
+# stage.
 if {$routed && $route_mode eq "incremental"} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
@@ -672,11 +670,8 @@ if {$routed && $route_mode eq "incremental"} {
 }
 
 # Route the revision globally from scratch
-# An incremental detailed route of this database ran into over a million
-# violations twice (runs/eco1-trial.rst). In the full route mode every signal
-# wire is therefore destroyed here, and the base flow's detailed routing
-# stage routes the revision from a full global route, as the kit's notes
-# advise for ECOs.
+# In the full route mode every signal wire is destroyed here, and the base
+# flow's detailed routing stage routes the revision from a full global route.
 if {$routed && $route_mode eq "full"} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25

@@ -397,6 +397,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,566
      - 88,136
      - signoff-10.rst
+   * - signoff-11
+     - as place-8
+     - the base rebuilt on a new machine from an empty ``build/``, sign-off run and own checks, SIGNOFF PASS
+     - +3.1
+     - 0.0
+     - +3.5 (FF)
+     - 0
+     - pass
+     - 12,566
+     - 88,136
+     - signoff-11.rst
    * - eco1-route
      - ECO 1 patch on 76e444c
      - ECO stage on the base of signoff-8, to global route
@@ -518,6 +529,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco2-4.rst
+   * - eco1-7
+     - ECO 1 patch on 76e444c
+     - ECO stage on signoff-11's base with the start's wires kept (loop -2.0 on extracted and placement parasitics), incremental detailed route
+     - -2.3
+     -
+     -
+     - 0
+     - not run
+     -
+     -
+     - eco1-7.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
