@@ -6,7 +6,7 @@ This run looked for the cause of the million router violations that both
 incremental ECO trials met (``runs/eco1-trial.rst`` and
 ``runs/eco2-3.rst``), found it, and then took ECO 1 on the rebuilt base of
 run signoff-11 through an ECO stage that keeps the start's wires on every
-unchanged net.
+unchanged net. The detailed route of that stage did not end.
 
 Cause
 =====
@@ -70,3 +70,61 @@ pass, in place of over a million, and 1,180 after the second::
   Completing 30% with 5874 violations.
   [INFO DRT-0199]   Number of violations = 16881.
   [INFO DRT-0199]   Number of violations = 1180.
+
+The route then stopped early in its third pass, and the stage's retry
+destroyed the named net's wire and routed again from the start::
+
+  [ERROR DRT-1231] Pin u_tokenizer.window_data\[223\]$_DFFE_PP_/SE does not have access point
+  route_incremental: attempt 1 stopped on u_tokenizer.window_data\[223\]$_DFFE_PP_/SE, wire of net14817 destroyed
+
+The second attempt came to 18,080 and 2,365 violations in its first two
+passes and stopped at the same point on another kept net's pin,
+``u_matcher.cell_11881/A``. A trial copy of ``flow/route_incremental.tcl``
+ran pin access first and destroyed the wires of the 2,629 kept nets that had
+a pin without a preferred access point, so that 13,198 nets were routed.
+It reached 18,065 and 1,193 violations and stopped on the same SE pin as
+the first attempt, so that pin had its access point when the route began and
+lost it during the route. The trial was not committed, and the run was
+stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first try (extracted in the stage)
+     - extracted apart, attempt 1
+     - attempt 2
+     - trial with pin access first
+   * - Nets to route
+     - 10,569
+     - 10,569
+     - 10,569 and net14817
+     - 13,198
+   * - Violations after the first pass
+     - over 1.2 million at 30%
+     - 16,881
+     - 18,080
+     - 18,065
+   * - Violations after the second pass
+     - not reached
+     - 1,180
+     - 2,365
+     - 1,193
+   * - End
+     - stopped by hand
+     - DRT-1231 in pass 3
+     - DRT-1231 in pass 3
+     - DRT-1231 in pass 3
+
+What failed or went unchecked
+=============================
+
+No routed ECO 1 database was written on signoff-11's base, so this run has
+no routed timing, closure round or sign-off. The ECO revisions keep the full
+new route as their default, and ECO 2 was not tried with the new mode. Why
+an unchanged flop's SE pin loses its access point during the third pass was
+not found. Its wire belongs to a scan-enable buffer net, and the flop sits
+among the tokenizer's new cells. A hedge run of the full-route ECO 1 stage
+was stopped before it ended, to leave the detailed router its memory, and an
+earlier one died because ``flow/eco.tcl`` was edited while it read the
+script.

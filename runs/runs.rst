@@ -531,7 +531,7 @@ placement, and the sign-off command's figure for the routed runs.
      - eco2-4.rst
    * - eco1-7
      - ECO 1 patch on 76e444c
-     - ECO stage on signoff-11's base with the start's wires kept (loop -2.0 on extracted and placement parasitics), incremental detailed route
+     - ECO stage on signoff-11's base with the start's wires kept (loop -2.0 on extracted and placement parasitics), incremental detailed route stopped in its third pass on DRT-1231 (1,180 violations after the second)
      - -2.3
      -
      -
