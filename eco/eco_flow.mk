@@ -8,8 +8,8 @@ ECO_TIMEOUT ?= 4h
 ECO_SYNTH_TIMEOUT ?= 30m
 ECO_START_eco1 := build/base/final.odb
 ECO_START_eco2 := build/eco1/final.odb
-ECO_ROUTE_eco1 ?= full
-ECO_ROUTE_eco2 ?= full
+ECO_ROUTE_eco1 ?= incremental
+ECO_ROUTE_eco2 ?= incremental
 REPAIR_SETUP_MARGIN ?= 3
 REPAIR_HOLD_MARGIN ?= 5
 REPAIR_SETUP_ROUNDS ?= 4

@@ -607,14 +607,16 @@ puts "eco: repair done after [expr {[clock seconds] - $start_time}] s"
 
 # Keep the start's wires on unchanged nets
 # The fill goes back where it stood around the changed cells, and only the
-# nets whose pins, places or masters changed lose their wires. The global
-# router's incremental mode reads the kept wires and routes only those nets.
-# The repair on the global route is left to the closure round and the repair
-# stage.
+# nets whose pins, places or masters changed lose their wires. A full global
+# route then routes only the nets without wires, so that their guides reach
+# the new pins, and the kept nets keep their wires and guides. The global
+# router's incremental mode routes nothing in a session that has not routed
+# globally, and with it the new nets reached the detailed router without
+# guides (runs/eco1-8.rst). The repair on the global route is left to the
+# closure round and the repair stage.
 if {$routed && $route_mode eq "incremental"} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
-  global_route -start_incremental
   set changed {}
   set vacated {}
   foreach inst [$block getInsts] {
@@ -640,8 +642,6 @@ if {$routed && $route_mode eq "incremental"} {
   check_placement -verbose
 
   # Free the changed nets for the router
-  # The edits came before the incremental mode started, so each changed net
-  # has one pin taken off and put back, which marks it for the router.
   set destroyed 0
   set changed_nets 0
   foreach net [$block getNets] {
@@ -658,14 +658,10 @@ if {$routed && $route_mode eq "incremental"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
   }
   puts "eco: wires of $destroyed of $changed_nets changed nets destroyed"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  pin_access
+  global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
   puts "eco: global routing done after [expr {[clock seconds] - $start_time}] s"
 }
 

@@ -32,9 +32,9 @@ puts "route_incremental: [dict size $lifted] non-default rules lifted"
 # point (DRT-1231). That net's wire is destroyed too and the route runs again.
 proc route_unrouted_nets {} {
   global reports block
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
     set log $reports/droute_attempt_$attempt.log
-    set command [list detailed_route -output_drc $reports/droute_drc.rpt \
+    set command [list detailed_route -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 \
                    -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1]
     if {![catch {tee -file $log $command} message]} {
       return
@@ -58,7 +58,7 @@ proc route_unrouted_nets {} {
     }
     puts "route_incremental: attempt $attempt stopped on $inst_name/$pin_name, wire of [$net getName] destroyed"
   }
-  error "route_incremental: detailed routing stopped four times"
+  error "route_incremental: detailed routing stopped eight times"
 }
 set unrouted 0
 foreach net [$block getNets] {
@@ -70,16 +70,53 @@ puts "route_incremental: $unrouted nets to route"
 route_unrouted_nets
 puts "route_incremental: detailed routing done after [expr {[clock seconds] - $start_time}] s"
 
-# Count the router's violations
-set handle [open $reports/droute_drc.rpt]
-set violations 0
-while {[gets $handle line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
+# Count the router's violations and the signal nets they name
+proc read_violations {} {
+  global reports block
+  set handle [open $reports/droute_drc.rpt]
+  set violations 0
+  set nets {}
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+    if {[string match "srcs:*" $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        dict set nets [string range $source 4 end] 1
+      }
+    }
   }
+  close $handle
+  return [list $violations [dict keys $nets]]
 }
-close $handle
+lassign [read_violations] violations violation_nets
 puts "route_incremental: $violations router violations"
+
+# Route the nets of violations the router left again from nothing
+# Shorts on M2 and M3 stood unchanged from the eighth pass on in ECO 1's
+# route (runs/eco1-8.rst). With those nets' wires destroyed the router
+# routes them again around the kept wires.
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set freed 0
+  foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "route_incremental: violation round $round freed $freed nets"
+  route_unrouted_nets
+  lassign [read_violations] violations violation_nets
+  puts "route_incremental: $violations router violations after round $round"
+}
 
 # Repair antennas once, and route again
 if {[check_antennas -report_file $reports/route_incremental_antennas.txt]} {

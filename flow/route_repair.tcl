@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 puts "route_repair: [llength $fill] fill cells recorded"
 
 # Take the fill out and start the router's incremental mode
+# The mode only keeps the edits from crashing the router's callbacks.
 remove_fillers
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
@@ -106,7 +107,14 @@ foreach net [dict values $nets] {
   }
 }
 puts "route_repair: wires of $destroyed of [dict size $nets] nets destroyed"
-global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+global_route -end_incremental
+
+# Route the freed nets globally
+# In the ECO stage the incremental mode routed nothing in a session that had
+# not routed globally (runs/eco1-8.rst), and this stage starts the same way.
+# A global route of its own routes only the nets without wires.
+pin_access
+global_route -congestion_report_file $reports/route_repair_congestion.rpt -verbose
 puts "route_repair: global route done after [expr {[clock seconds] - $start_time}] s"
 
 # Connect the supplies and write the revision for the incremental route

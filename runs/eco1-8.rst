@@ -1,0 +1,107 @@
+====================================================================
+Run eco1-8: guides for the changed nets, and ECO 1's kept-wire route
+====================================================================
+
+This run took the ECO stage database of run eco1-7 (ECO 1 on signoff-11's
+base, start wires kept) through detailed routing again, found why its
+route could not converge, and fixed the ECO stage and the repair stage.
+
+Cause
+=====
+
+The retry loop of ``flow/route_incremental.tcl`` took the route past its
+third pass once both pins it had stopped on in eco1-7 had their nets freed.
+The router then stalled at 112 violations from its eighth pass on. The DRC
+report of the fifth pass named 32 nets, each shorted against the notch's
+routing obstructions on M2 and M3::
+
+  violation type: Short
+    srcs: obstruction:  ...  net:net12503
+    bbox = (214.6990, 112.8510) - (214.7990, 112.8690) on Layer M2
+
+Each of those nets had a pin on a new tokenizer cell in the south arm of the
+L, below the notch, and its other pins in the west arm. A probe of the ECO
+stage's database showed that their guides were still the base's and did not
+reach the new pin, and that the 5,639 new nets had no guides at all.
+``route.guide`` held no new net either. In a session that has not routed
+globally, the global router's incremental mode routes nothing, and the ECO
+stage had started it on a freshly read database. The detailed router then
+routed every changed net without a usable guide, and the nets between the
+two arms went straight through the notch.
+
+Fix
+===
+
+``flow/eco.tcl`` now destroys the changed nets' wires and runs pin access
+and a full ``global_route`` in the incremental mode. The global router
+routes only the nets without wires, so the kept nets stay as they are. On
+eco1-7's database this took 158 s at 12 threads and routed 191,805 um with
+no overflow. Afterwards every net to route had guides, and net12430's
+reached its new pin below the notch.
+
+``flow/route_repair.tcl`` started the incremental mode in the same way, so
+it now also routes the freed nets with a global route of its own.
+``flow/route_incremental.tcl`` writes the router's DRC report every five
+passes, allows eight stops on DRT-1231, and routes the nets of any violation
+left at the end again from nothing, for up to two rounds.
+
+Run
+===
+
+The global route ran on eco1-7's ``route.odb`` in a session of its own, with
+the same commands that ``flow/eco.tcl`` now runs. The database that the
+committed stage writes differs only in the order of the changed nets' pins,
+since eco1-7's stage had taken one pin of each off and put it back.
+
+With guides, the route stopped again on DRT-1231 on the same SE pin of
+``u_tokenizer.window_data[223]``, after 20,753 violations in the first pass
+and 1,917 in the second. So the access point fault does not come from the
+guides. The router's source raises DRT-1231 when a net's wires inside one
+routing box touch a pin whose access points all lie outside that box. To
+save a stop, the route was started again with both nets of eco1-7's stops
+(net14817 and the net on ``u_matcher.cell_11881/A``) freed up front. The
+committed loop frees each as it meets it, so a rebuild reaches this route
+after two more stops if it meets the same pins.
+
+The route then converged in seven passes and 2,314 s at 11 threads, with
+a peak of 38.6 GB, and found no antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 20778.
+  [INFO DRT-0199]   Number of violations = 1912.
+  [INFO DRT-0199]   Number of violations = 1286.
+  [INFO DRT-0199]   Number of violations = 67.
+  [INFO DRT-0199]   Number of violations = 0.
+  route_incremental: 0 router violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco1-7, no guides, stops freed
+     - guides, attempt 1
+     - guides, stops freed
+   * - Nets to route
+     - 10,571
+     - 10,569
+     - 10,571
+   * - Violations after passes 1, 2 and 3
+     - 15,698, 1,172, 724
+     - 20,753, 1,917, not reached
+     - 20,778, 1,912, 1,286
+   * - End
+     - 112 shorts in the notch from pass 8 on, stopped by hand
+     - DRT-1231 in pass 3
+     - 0 violations after pass 7
+   * - Wire length (um)
+     - 764,684 at pass 12
+     - not reached
+     - 827,332
+
+The revision's folder was then renamed from ``build/eco1_inc`` to
+``build/eco1``, so its new cells are named ``eco1_inc_cell_*``, where a
+rebuild names them ``eco1_cell_*``.
+
+What failed or went unchecked
+=============================
+
+The cause of DRT-1231 on the SE pin was not found.
