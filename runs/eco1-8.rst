@@ -97,6 +97,58 @@ a peak of 38.6 GB, and found no antenna violation::
      - not reached
      - 827,332
 
+Closure
+=======
+
+The routed revision missed setup by far more than the stage's estimate of
+-2.3 ps, since the incremental mode left all repair on routed wires to the
+closure round and the repair stage. The round and the stage ran as the
+committed Makefile runs them, the stage with its new global route::
+
+  closure: setup -40.1 ps and hold -20.3 ps against margins of 3 and 5 ps
+  closure: 662 cells changed Vt, setup -23.0 ps, hold -12.2 ps after 468 s
+  route_repair: 91 cells sized, 2 delay cells, setup -11.1 ps, hold 5.1 ps
+  route_repair: wires of 190 of 192 nets destroyed
+  closure: setup -19.1 ps and hold 4.4 ps against margins of 3 and 5 ps
+  closure: 16 cells changed Vt, setup -19.2 ps, hold 5.0 ps after 222 s
+
+The repair stage's global route routed 1,159 nets, where it had destroyed
+the wires of 190. The global router's ``-end_incremental`` had destroyed the
+wires of the other nets on the sized cells. Its detailed route ended with 0
+violations after six passes in 1,721 s, at 827,393 um.
+
+The worst path is the tokenizer loop from ``u_tokenizer.cursor_select[9]``
+to ``u_tokenizer.level_remaining[146]``, all in SLVT, through 19 of ECO 1's
+new cells and a chain of buffers that the stage's repair added on placement
+parasitics. Sizing on the extracted wires took it from -23.0 to -11.1 ps,
+and the new wires of the sized cells cost 8 ps of that again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of eco1-8
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - ECO stage, placement and extracted parasitics
+     - -2.3
+     - not reported
+   * - Routed, before the closure round
+     - -40.1
+     - -20.3
+   * - After the closure round
+     - -23.0
+     - -12.2
+   * - After the repair stage's sizing, on the old wires
+     - -11.1
+     - +5.1
+   * - Final, after the repair route and its closure round
+     - -19.2
+     - +5.0
+
+ECO 1 signed off at +2.6 ps in run eco1-6, on the previous machine's base,
+through a stage that destroyed every wire and repaired on a new global
+route before its own repair stage.
+
 The revision's folder was then renamed from ``build/eco1_inc`` to
 ``build/eco1``, so its new cells are named ``eco1_inc_cell_*``, where a
 rebuild names them ``eco1_cell_*``.

@@ -540,6 +540,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco1-7.rst
+   * - eco1-8
+     - ECO 1 patch on 76e444c
+     - eco1-7's ECO stage database with a global route of its own for the changed nets, incremental detailed route (0 violations after 7 passes), closure round, repair stage with a global route, closure round
+     - -19.2
+     -
+     - +5.0
+     - 0
+     - see record
+     -
+     -
+     - eco1-8.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
