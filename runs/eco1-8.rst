@@ -153,6 +153,22 @@ The revision's folder was then renamed from ``build/eco1_inc`` to
 ``build/eco1``, so its new cells are named ``eco1_inc_cell_*``, where a
 rebuild names them ``eco1_cell_*``.
 
+Repair on the global route
+==========================
+
+A trial copy of ``flow/eco.tcl`` (not committed) tried to repair the
+incremental stage on the global route, as the full-route stage does. The kept
+wires took the start's extracted parasitics and the routed nets a per-net
+estimate with the parasitics source set to the global route. The loop then
+read -2.0 ps and the worst setup -2.3 ps, the same as the placement estimate,
+so the per-net estimate did not change the parasitics. ``repair_design`` then
+stopped on a kept net that the global router had not routed::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tokenizer.cell_17325/Y' and net '_67126_' at grid (317775, 72675): found route to 1 pins, expected 2
+
+The repair on the global route needs a global route of every net it reads,
+which the kept nets do not have, and the trial ended there.
+
 What failed or went unchecked
 =============================
 
