@@ -149,9 +149,37 @@ ECO 1 signed off at +2.6 ps in run eco1-6, on the previous machine's base,
 through a stage that destroyed every wire and repaired on a new global
 route before its own repair stage.
 
+The map of the final database (``runs/eco1-8-cells.png``, written by
+``flow/eco_map.py`` against the base's DEF) shows 5,641 cells added in red
+and 50 moved in blue. Most lie south of the notch's west edge, and the rest
+in two upright strips and a horizontal band of the west arm.
+
+.. image:: eco1-8-cells.png
+
 The revision's folder was then renamed from ``build/eco1_inc`` to
 ``build/eco1``, so its new cells are named ``eco1_inc_cell_*``, where a
 rebuild names them ``eco1_cell_*``.
+
+Sign-off
+========
+
+``signoff run signoff/knysna_rp_eco1.toml --record -j 5`` on the final
+database (``build/signoff_eco1``, 3,388 s) ends::
+
+  FAIL  electrical   7 of 13 items passed, 385 s
+        fail slew/func/SS: 99 pins over; worst u_scatter.eco1_inc_cell_1133/C 0.4185 ns (at most 0.32), ...
+  FAIL  slack        41 of 42 items passed, 392 s
+        fail setup/func/SS: -0.019203 ns (at least 0), u_tokenizer.cursor_select[12]$_SDFFE_PP0P_/QN to u_tokenizer.level_remaining[111]$_DFFE_PP_/D; 91 of 26518 endpoints miss, by 0.5275 ns in all
+  SIGNOFF FAIL knysna_rp-eco1 (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check (0.056% of the base's cells moved, the clock tree within
+its listed exceptions), equivalence with the patched RTL, LVS, DRC, the
+grid, IR drop, gate-level simulation and mutants passed, so the kept wires
+and the restored fill hold together. The run was made from a copy of the
+working tree under ``/var/cache``, where the lock folder that the command
+compares does not exist, so the lock group reads not applicable and was not
+checked in this run. Its figures went to ``runs/signoff.csv``. Both misses
+stand in ``signoff/pending``.
 
 Repair on the global route
 ==========================
@@ -172,4 +200,8 @@ which the kept nets do not have, and the trial ended there.
 What failed or went unchecked
 =============================
 
-The cause of DRT-1231 on the SE pin was not found.
+ECO 1 with the start's wires kept is not signed off: setup misses by
+19.2 ps and 99 pins break the slew limit. The lock group was not compared
+in its sign-off run. The cause of DRT-1231 on the SE pin was not found. ECO 2
+was not rebuilt on this database, and the full-route ECO 1 was not rebuilt on
+this machine.

@@ -544,11 +544,11 @@ placement, and the sign-off command's figure for the routed runs.
      - ECO 1 patch on 76e444c
      - eco1-7's ECO stage database with a global route of its own for the changed nets, incremental detailed route (0 violations after 7 passes), closure round, repair stage with a global route, closure round
      - -19.2
-     -
+     - -527.5
      - +5.0
      - 0
-     - see record
-     -
+     - pass
+     - 12,663.2
      -
      - eco1-8.rst
 
