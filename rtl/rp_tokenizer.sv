@@ -899,6 +899,7 @@ module rp_tokenizer #(
   logic       drain_shift;
   logic       drain_done;
   logic       window_shift;
+  logic       record_waiting;
   logic       record_start;
   logic       end_issue;
 
@@ -943,7 +944,8 @@ module rp_tokenizer #(
   assign window_shift = walk_shift | drain_shift;
 
   // Start, close and end tokens
-  assign record_start = (mode == MODE_IDLE) & (window_count != 2'd0) & window_start[0];
+  assign record_waiting = (mode == MODE_IDLE) & (window_count != 2'd0) & window_start[0];
+  assign record_start = record_waiting & enable;
   assign record_issue = (mode == MODE_FINISH) & frame_valid & ~end_pending & ~wait_match & ~unmatched_step & out_free;
   assign end_issue = end_pending & out_free;
   assign frame_ack = record_issue;
@@ -1545,6 +1547,8 @@ module rp_tokenizer #(
   assign tok_data = out_data;
   assign tok_summary = out_data;
 
-  assign tokenizer_idle = (mode == MODE_IDLE) & (window_count == 2'd0) & ~input_open & (closed_count == 2'd0) & ~tok_valid;
+  // Report idle with the window empty, or holding a record that waits for the enable
+  assign tokenizer_idle = (mode == MODE_IDLE) & ~tok_valid
+                        & (((window_count == 2'd0) & ~input_open & (closed_count == 2'd0)) | (record_waiting & ~enable));
 
 endmodule

@@ -83,7 +83,7 @@
    logic              long_varint;
    logic [16:0][3:0]  aligned_count;
    logic [2:0]        group_size;
-@@ -765,9 +779,11 @@
+@@ -765,15 +779,19 @@
    assign aligned_last_end = select_last_end;
    assign packed_step = group_fits ? select_group_end : (top_short ? limit : aligned_last_end);
  
@@ -96,8 +96,18 @@
 +  assign packed_error = ~top_zero & (packed_malformed | packed_cross);
  
    // Flag an overlong varint
++  // Ten continuing bytes that end at the step's last byte count too, since at a
++  // clamped end no crossing error catches them.
    always_comb begin
-@@ -803,11 +819,11 @@
+     long_varint = 1'b0;
+-    for (int j = 0; j < 6; j++) begin
+-      long_varint = long_varint | (~|aligned_terminators[j +: 10] & (packed_step > 5'(j + 10)));
++    for (int j = 0; j < 7; j++) begin
++      long_varint = long_varint | (~|aligned_terminators[j +: 10] & (packed_step >= 5'(j + 10)));
+     end
+   end
+ 
+@@ -803,11 +821,11 @@
    assign op_value = value_pending;
    assign op_packed = ~value_pending & (top_kind == KIND_RUN_INT);
    assign op_run = ~value_pending & ~kind_message & (top_kind != KIND_RUN_INT);
@@ -111,7 +121,7 @@
                | ({5{op_packed}} & packed_step)
                | ({5{op_header}} & header_step);
  
-@@ -885,6 +901,7 @@
+@@ -885,6 +903,7 @@
    logic       op_varint_error;
    logic       op_parse_error;
    logic       walk_error;
@@ -119,7 +129,7 @@
    logic       op_go;
    logic [7:0] level_hit;
    logic [7:0] popped;
-@@ -904,18 +921,25 @@
+@@ -905,18 +924,25 @@
  
    assign out_free = ~tok_valid | tok_ready;
    assign length_stop = (closed_count != 2'd0) & closed_length_error[0];
@@ -149,7 +159,7 @@
    for (genvar k = 0; k < 8; k++) begin : g_pop
      assign level_hit[k] = level_valid[k] & level_upper_zero[k] & (level_remaining[k][4:0] == step);
    end
-@@ -1120,6 +1144,35 @@
+@@ -1122,6 +1148,35 @@
            level_upper_zero[k] <= level_less_zero[k];
          end
        end
@@ -185,7 +195,7 @@
      end
    end
  
-@@ -1292,9 +1345,12 @@
+@@ -1294,9 +1349,12 @@
      end
    end
  
@@ -198,7 +208,7 @@
      end
    end
  
-@@ -1323,24 +1379,38 @@
+@@ -1325,24 +1383,38 @@
  
    // Finish the push checks
    // The overrun compare runs in the cycle after the push, from registers, and its
@@ -243,7 +253,7 @@
        flag_parse <= flag_parse | (walk_error & op_parse_error) | defer_parse;
        flag_duplicate <= flag_duplicate | defer_duplicate;
      end
-@@ -1428,7 +1498,7 @@
+@@ -1430,7 +1502,7 @@
    assign record_flags[4] = beat_flag;
    assign record_flags[5] = flag_varint & walk_kept;
    assign record_flags[6] = flag_depth & walk_kept;
@@ -252,7 +262,7 @@
    assign record_flags[8] = flag_parse & walk_kept;
    assign record_flags[9] = flag_duplicate & walk_kept;
    assign record_flags[0] = |record_flags[9:1];
-@@ -1443,7 +1513,9 @@
+@@ -1445,7 +1517,9 @@
                      11'd0,
                      reported_length,
                      12'd0,
@@ -263,7 +273,7 @@
                      record_flags};
  
    // Register the outputs
-@@ -1456,6 +1528,8 @@
+@@ -1458,6 +1532,8 @@
    logic [2:0]       token_count;
    logic [LANES*4-1:0] token_start;
  
@@ -272,7 +282,7 @@
    assign emit_begin = op_header & list_begin;
    assign emit_float = (op_value & value_emit) | (op_run & (top_kind == KIND_RUN_FLOAT) & ~top_zero);
    assign emit_varint = (op_header & unpacked_int) | (op_packed & ~top_zero);
-@@ -1469,6 +1543,7 @@
+@@ -1471,6 +1547,7 @@
      token_start = '0;
      if (end_issue) begin
        token_op = OP_END;
