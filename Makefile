@@ -130,12 +130,13 @@ $(FLOW_DIR)/droute.odb: flow/droute.tcl flow/platform.tcl $(FLOW_DIR)/route.odb
 	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error'
 
 # Mend the last misses on the routed database by cells of the same footprint
-# The margins sit just inside the sign-off limits. A round with nothing to
+# The setup and hold margins sit just inside the sign-off limits, and the loop
+# rounds aim at the tokenizer loop's 70 ps reserve. A round with nothing to
 # mend writes the routed database unchanged.
 CLOSURE_SETUP_MARGIN ?= 3
 CLOSURE_HOLD_MARGIN ?= 5
 CLOSURE_SLEW_PS ?= 300
-CLOSURE_LOOP_MARGIN ?= 65
+CLOSURE_LOOP_MARGIN ?= 70
 CLOSURE_SLVT_CAP ?= 24
 CLOSURE_PATH_CELLS ?= 2
 CLOSURE_SETUP_ROUNDS ?= 4
