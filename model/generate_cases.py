@@ -429,6 +429,16 @@ def errors_case():
     case.add(at_last_lane(high_tag, km.varint(len(features_body)) + features_body), intended=0)
     good()
 
+    # Set bit 32 of a five-byte tag, which makes field 2^29 + 1, an unknown field
+    five_byte_tag = bytes([0x8A, 0x80, 0x80, 0x80, 0x10])
+    case.add(at_last_lane(five_byte_tag, km.varint(len(features_body)) + features_body), intended=0)
+    good()
+
+    # Pad field 1 to six tag bytes, one more than a tag may take
+    six_byte_tag = bytes([0x8A, 0x80, 0x80, 0x80, 0x80, 0x00])
+    case.add(at_last_lane(six_byte_tag, km.varint(len(features_body)) + features_body), intended=dropped | km.FLAG_VARINT)
+    good()
+
     # Combine errors, BEAT alone first, then framing flags over a walk error
     bad_walk = with_features(alpha_entry(), km.entry(b"gamma", km.feature(km.LIST_INT64, overlong)))
     both_crcs = {"header_crc": mask_wrong(bad_walk, header=True), "payload_crc": mask_wrong(bad_walk)}
@@ -457,6 +467,11 @@ def errors_case():
     case.add(km.tag(1, km.WIRE_LENGTH) + km.varint(1 << 24) + bytes(20), intended=dropped | km.FLAG_OVERRUN)
     good()
     case.add(km.tag(1, km.WIRE_LENGTH) + km.varint((1 << 24) - 1) + bytes(20), intended=dropped | km.FLAG_OVERRUN)
+    good()
+
+    # Set bit 64 of a length whose low bits fit
+    wide_length = bytes([0x85] + [0x80] * 8 + [0x02])
+    case.add(with_features(alpha_entry()) + km.tag(9, km.WIRE_LENGTH) + wide_length + bytes(5), intended=dropped | km.FLAG_OVERRUN)
     good()
 
     # Fill an entry with a value field that starts 2^18 + 32 bytes before the entry's end.

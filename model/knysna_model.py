@@ -484,6 +484,7 @@ COUNT_OVERFLOW = 1 << 13
 
 STACK_LEVELS = 8
 POSITION_LIMIT = 1 << 24
+TAG_BYTES = 5
 IMAGE_WORDS = 1024
 
 
@@ -549,21 +550,23 @@ class Walk:
         return end
 
     # Read a varint without looking past the innermost end
-    def read_varint(self, header):
+    # A header keeps every bit, so a length with a bit above 63 still overruns.
+    def read_varint(self, header, limit=10):
         end = self.levels[-1]
         value = 0
-        for count in range(10):
+        for count in range(limit):
             if self.position + count >= end:
                 raise WalkError(FLAG_PARSE if header else FLAG_VARINT)
             byte = self.payload[self.position + count]
             value |= (byte & 0x7F) << (7 * count)
             if not byte & 0x80:
                 self.position += count + 1
-                return value & MASK64
+                return value if header else value & MASK64
         raise WalkError(FLAG_VARINT)
 
+    # Read a tag of at most five bytes
     def read_tag(self):
-        value = self.read_varint(header=True)
+        value = self.read_varint(header=True, limit=TAG_BYTES)
         wire_type = value & 7
         field = value >> 3
         if wire_type in (3, 4, 6, 7) or field == 0:

@@ -8,7 +8,7 @@
  
  STACK_LEVELS = 8
  POSITION_LIMIT = 1 << 24
-@@ -493,6 +494,11 @@
+@@ -494,6 +495,11 @@
          self.flag = flag
  
  
@@ -20,7 +20,7 @@
  # Feature states inside one Feature message
  STATE_NONE = 0
  STATE_MATCH = 1
-@@ -508,7 +514,11 @@
+@@ -509,7 +515,11 @@
          self.out_words = out_words
          self.position = 0
          self.levels = []
@@ -32,7 +32,7 @@
          self.image = {}
          self.matched = 0
          self.unmatched = 0
-@@ -520,6 +530,7 @@
+@@ -521,6 +531,7 @@
      def run(self):
          try:
              self.levels.append(len(self.payload))
@@ -40,7 +40,7 @@
              self.deepest = 1
              self.message(self.example_field)
          except WalkError as error:
-@@ -527,34 +538,55 @@
+@@ -528,27 +539,48 @@
          return self
  
      # Walk fields until the innermost end, then pop it
@@ -94,17 +94,18 @@
 +        raise WalkError(flag)
 +
      # Read a varint without looking past the innermost end
-     def read_varint(self, header):
-         end = self.levels[-1]
+     # A header keeps every bit, so a length with a bit above 63 still overruns.
+     def read_varint(self, header, limit=10):
+@@ -556,7 +588,7 @@
          value = 0
-         for count in range(10):
+         for count in range(limit):
              if self.position + count >= end:
 -                raise WalkError(FLAG_PARSE if header else FLAG_VARINT)
 +                self.crossing(FLAG_PARSE if header else FLAG_VARINT)
              byte = self.payload[self.position + count]
              value |= (byte & 0x7F) << (7 * count)
              if not byte & 0x80:
-@@ -572,13 +604,13 @@
+@@ -575,13 +607,13 @@
  
      def read_fixed(self, size):
          if self.position + size > self.levels[-1]:
@@ -120,7 +121,7 @@
  
      def skip(self, wire_type):
          if wire_type == WIRE_VARINT:
-@@ -632,6 +664,8 @@
+@@ -635,6 +667,8 @@
      # Feature and its lists
      def begin_feature(self):
          self.state = STATE_NONE
@@ -129,7 +130,7 @@
          self.index, desc = self.key_result
          fields = unpack_descriptor(desc)
          self.type = fields["type"]
-@@ -675,9 +709,12 @@
+@@ -678,9 +712,12 @@
              if length % 4:
                  raise WalkError(FLAG_PARSE)
              end = self.push(length)
@@ -145,7 +146,7 @@
          elif field == 1 and wire_type == WIRE_FIXED32:
              self.element(self.read_fixed(4))
          else:
-@@ -686,9 +723,12 @@
+@@ -689,9 +726,12 @@
      def int64_field(self, field, wire_type):
          if field == 1 and wire_type == WIRE_LENGTH:
              end = self.push(self.read_varint(header=True))
@@ -161,7 +162,7 @@
          elif field == 1 and wire_type == WIRE_VARINT:
              self.element(self.read_varint(header=False))
          else:
-@@ -709,6 +749,7 @@
+@@ -712,6 +752,7 @@
  
      # Write the count word when the Feature ends
      def end_feature(self):
@@ -169,7 +170,7 @@
          if self.state != STATE_MATCH:
              return
          per_word = 4 if self.type == TYPE_FLOAT else 2
-@@ -719,6 +760,7 @@
+@@ -722,6 +763,7 @@
          if self.feature_overflow:
              self.overflow = True
          count_word = written | COUNT_PRESENT | (COUNT_OVERFLOW if self.feature_overflow else 0)
@@ -177,7 +178,7 @@
          if self.offset < self.out_words:
              self.image[self.offset] = count_word
  
-@@ -794,6 +836,10 @@
+@@ -797,6 +839,10 @@
          walk = Walk(memoryview(data)[12:12 + length], tables, out_words).run()
          flags |= walk.error
  
@@ -190,7 +191,7 @@
          return RecordResult(flags | FLAG_DROPPED, length, [], 0, 0, walk)
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -445,18 +445,21 @@
+@@ -455,23 +455,26 @@
      good()
  
      # Overruns, including the positions that wrap at 2^24
@@ -215,8 +216,15 @@
 +    case.add(km.tag(1, km.WIRE_LENGTH) + km.varint((1 << 24) - 1) + bytes(20), intended=clamped_parse)
      good()
  
+-    # Set bit 64 of a length whose low bits fit
++    # Set bit 64 of a length whose low bits fit, which clamps it to the payload's end
+     wide_length = bytes([0x85] + [0x80] * 8 + [0x02])
+-    case.add(with_features(alpha_entry()) + km.tag(9, km.WIRE_LENGTH) + wide_length + bytes(5), intended=dropped | km.FLAG_OVERRUN)
++    case.add(with_features(alpha_entry()) + km.tag(9, km.WIRE_LENGTH) + wide_length + bytes(5), intended=km.FLAG_TRUNCATED)
+     good()
+ 
      # Fill an entry with a value field that starts 2^18 + 32 bytes before the entry's end.
-@@ -604,11 +607,193 @@
+@@ -619,11 +622,194 @@
      return case
  
  
@@ -388,11 +396,12 @@
 +    crossing_beta = km.length_field(1, b"beta") + km.length_field(2, feature_body)
 +    add(with_features(clamped_alpha, crossing_beta), dropped | km.FLAG_VARINT | truncated)
 +
-+    # Drop inside a clamped level: a value before its key, ten continuing bytes, wire type 3 and an overlong length
++    # Drop inside a clamped level: a value before its key, ten continuing bytes, wire type 3, a six-byte tag and an overlong length
 +    value_first = km.entry(b"alpha", km.feature(km.LIST_FLOAT, km.float_list(floats(1))), key_first=False)
 +    add(km.example(km.length_field(1, alpha(1)) + over(1, value_first, 5)), dropped | km.FLAG_PARSE | truncated)
 +    add(over(1, km.features([beta(1)]) + km.tag(9, km.WIRE_VARINT) + b"\xff" * 10 + b"\x01", 4), dropped | km.FLAG_VARINT | truncated)
 +    add(over(1, km.features([beta(1)]) + km.tag(9, 3), 4), dropped | km.FLAG_PARSE | truncated)
++    add(over(1, km.features([beta(1)]) + bytes([0x8A, 0x80, 0x80, 0x80, 0x80, 0x00]), 4), dropped | km.FLAG_VARINT | truncated)
 +    add(over(1, km.features([beta(1)]) + km.tag(9, km.WIRE_LENGTH) + b"\x80" * 10 + b"\x00", 4), dropped | km.FLAG_VARINT | truncated)
 +
 +    # Hide the clamp behind framing errors, which never report TRUNCATED
@@ -413,7 +422,7 @@
      print(f"cases written to {CASES}")
 --- a/model/tests/test_walk.py
 +++ b/model/tests/test_walk.py
-@@ -194,21 +194,25 @@
+@@ -194,26 +194,31 @@
          self.assertEqual(self.error_of(km.example(km.features([km.entry(b"zz", b"\xff\xff\x07")]))), 0)
  
      # A 24-bit add would wrap this end to 89, below the parent's end
@@ -434,6 +443,14 @@
 +            result = walk(km.tag(1, 2) + km.varint(length) + bytes(20), self.tables)
 +            self.assertEqual((result.error, result.truncated), (km.FLAG_PARSE, True))
  
+-    # Count every bit of a length's varint, bit 64 included
++    # Count every bit of a length's varint, bit 64 included, and clamp at the payload's end
+     def test_length_above_bit_63(self):
+         wide_length = bytes([0x83] + [0x80] * 8 + [0x02])
+-        self.assertEqual(self.error_of(km.tag(9, 2) + wide_length + bytes(3)), km.FLAG_OVERRUN)
++        result = walk(km.tag(9, 2) + wide_length + bytes(3), self.tables)
++        self.assertEqual((result.error, result.truncated), (0, True))
+ 
      def test_overrun_parent(self):
          body = km.entry(b"a", km.feature(km.LIST_FLOAT, km.float_list([1])))
          features_body = km.tag(1, 2) + km.varint(len(body) + 1) + body
@@ -443,7 +460,7 @@
  
      # A value field that ends exactly at its entry's end fits
      def test_value_fills_large_entry(self):
-@@ -306,7 +310,79 @@
+@@ -327,7 +332,79 @@
          self.assertEqual(walk_result.error, km.FLAG_VARINT)
          ragged_overrun = km.tag(1, km.WIRE_LENGTH) + km.varint(6) + bytes(2)
          walk_result = km.Walk(features_with(ragged_overrun), self.tables, 1024).run()

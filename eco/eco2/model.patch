@@ -1,5 +1,5 @@
 diff --git a/model/generate_cases.py b/model/generate_cases.py
-index d2aaf49..fdfe551 100644
+index 4c4c039..a36de83 100644
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
 @@ -18,6 +18,11 @@ KIND_OTHER = 0
@@ -40,7 +40,7 @@ index d2aaf49..fdfe551 100644
          image_words = sum(1 for summary, _ in stream if not summary)
          dropped = sum(1 for result in device.results if result.flags & km.FLAG_DROPPED)
          print(
-@@ -778,11 +790,73 @@ def clamp_case():
+@@ -805,11 +817,73 @@ def clamp_case():
      return case
  
  
@@ -116,18 +116,18 @@ index d2aaf49..fdfe551 100644
          build().write(CASES)
      print(f"cases written to {CASES}")
 diff --git a/model/knysna_model.py b/model/knysna_model.py
-index da35b4c..2c60c54 100644
+index 05a3550..c0b661c 100644
 --- a/model/knysna_model.py
 +++ b/model/knysna_model.py
-@@ -486,6 +486,7 @@ COUNT_TRUNCATED = 1 << 14
- STACK_LEVELS = 8
+@@ -487,6 +487,7 @@ STACK_LEVELS = 8
  POSITION_LIMIT = 1 << 24
+ TAG_BYTES = 5
  IMAGE_WORDS = 1024
 +UNMATCHED_LIMIT = 0xFFFF
  
  
  class WalkError(Exception):
-@@ -522,6 +523,7 @@ class Walk:
+@@ -523,6 +524,7 @@ class Walk:
          self.image = {}
          self.matched = 0
          self.unmatched = 0
@@ -135,7 +135,7 @@ index da35b4c..2c60c54 100644
          self.overflow = False
          self.seen = set()
          self.error = 0
-@@ -646,7 +648,7 @@ class Walk:
+@@ -649,7 +651,7 @@ class Walk:
              self.skip_pushed()
              self.key_result = self.tables.lookup(key) or "miss"
              if self.key_result == "miss":
@@ -144,7 +144,7 @@ index da35b4c..2c60c54 100644
          elif field == 2 and wire_type == WIRE_LENGTH:
              length = self.read_varint(header=True)
              if self.key_result is None:
-@@ -661,6 +663,11 @@ class Walk:
+@@ -664,6 +666,11 @@ class Walk:
          else:
              self.skip(wire_type)
  
@@ -156,7 +156,7 @@ index da35b4c..2c60c54 100644
      # Feature and its lists
      def begin_feature(self):
          self.state = STATE_NONE
-@@ -683,7 +690,7 @@ class Walk:
+@@ -686,7 +693,7 @@ class Walk:
                      self.start_values()
                  else:
                      self.state = STATE_MISMATCH
@@ -165,7 +165,7 @@ index da35b4c..2c60c54 100644
              if self.state == STATE_MATCH and same_kind:
                  if self.type == TYPE_FLOAT:
                      self.message(self.float_field)
-@@ -797,6 +804,7 @@ class RecordResult(NamedTuple):
+@@ -800,6 +807,7 @@ class RecordResult(NamedTuple):
      matched: int
      unmatched: int
      walk: object
@@ -173,7 +173,7 @@ index da35b4c..2c60c54 100644
  
  
  # Check the framing of one record's bytes and walk its payload
-@@ -830,10 +838,17 @@ def parse_record(data, tables, out_words=IMAGE_WORDS, cut=False, beat_bad=False)
+@@ -833,10 +841,17 @@ def parse_record(data, tables, out_words=IMAGE_WORDS, cut=False, beat_bad=False)
      if beat_bad:
          flags = FLAG_BEAT
  
@@ -193,7 +193,7 @@ index da35b4c..2c60c54 100644
          flags |= walk.error
  
          # Report a clamp also when a later walk error drops the record
-@@ -842,14 +857,14 @@ def parse_record(data, tables, out_words=IMAGE_WORDS, cut=False, beat_bad=False)
+@@ -845,14 +860,14 @@ def parse_record(data, tables, out_words=IMAGE_WORDS, cut=False, beat_bad=False)
  
      # Drop the record or send its image
      if flags & DROP_FLAGS:
@@ -210,7 +210,7 @@ index da35b4c..2c60c54 100644
  
  
  class RecordBytes(NamedTuple):
-@@ -895,6 +910,7 @@ class Device:
+@@ -898,6 +913,7 @@ class Device:
          self.results = []
          self.record_count = 0
          self.drop_count = 0
@@ -218,7 +218,7 @@ index da35b4c..2c60c54 100644
          self.reset()
  
      # Reset the core: numbering restarts and one ABORTED summary leads the stream
-@@ -902,8 +918,13 @@ class Device:
+@@ -905,8 +921,13 @@ class Device:
          self.number = 0
          self.record_count = 0
          self.drop_count = 0
@@ -232,7 +232,7 @@ index da35b4c..2c60c54 100644
      def run(self, beats):
          for record in segment(beats):
              result = parse_record(record.data, self.tables, self.out_words, record.cut, record.beat_bad)
-@@ -923,4 +944,5 @@ class Device:
+@@ -926,4 +947,5 @@ class Device:
              self.record_count = (self.record_count + 1) & MASK32
              if result.flags & FLAG_DROPPED:
                  self.drop_count = (self.drop_count + 1) & MASK32
@@ -284,10 +284,10 @@ index 77a3e0c..4e0dd9d 100644
  if __name__ == "__main__":
      unittest.main()
 diff --git a/model/tests/test_walk.py b/model/tests/test_walk.py
-index 38caf13..aa912bb 100644
+index b34330d..b0d6947 100644
 --- a/model/tests/test_walk.py
 +++ b/model/tests/test_walk.py
-@@ -296,7 +296,7 @@ class PrecedenceTest(unittest.TestCase):
+@@ -318,7 +318,7 @@ class PrecedenceTest(unittest.TestCase):
          self.assertEqual(km.parse_record(km.frame(self.bad_varint), self.tables).flags, km.FLAG_DROPPED | km.FLAG_VARINT)
          result = km.parse_record(km.frame(self.bad_varint, payload_crc=0), self.tables)
          self.assertEqual(result.flags, km.FLAG_DROPPED | km.FLAG_PAYLOAD_CRC)

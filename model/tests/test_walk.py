@@ -205,6 +205,11 @@ class ErrorTest(unittest.TestCase):
         self.assertEqual(self.error_of(km.tag(1, 2) + km.varint(1 << 24) + bytes(20)), km.FLAG_OVERRUN)
         self.assertEqual(self.error_of(km.tag(1, 2) + km.varint((1 << 24) - 1) + bytes(20)), km.FLAG_OVERRUN)
 
+    # Count every bit of a length's varint, bit 64 included
+    def test_length_above_bit_63(self):
+        wide_length = bytes([0x83] + [0x80] * 8 + [0x02])
+        self.assertEqual(self.error_of(km.tag(9, 2) + wide_length + bytes(3)), km.FLAG_OVERRUN)
+
     def test_overrun_parent(self):
         body = km.entry(b"a", km.feature(km.LIST_FLOAT, km.float_list([1])))
         features_body = km.tag(1, 2) + km.varint(len(body) + 1) + body
@@ -224,6 +229,22 @@ class ErrorTest(unittest.TestCase):
         self.assertEqual((result.error, result.matched), (0, 1))
         result = walk(bytes([0x8A, 0x80, 0x80, 0x01]) + km.varint(len(body)) + body, self.tables)
         self.assertEqual((result.error, result.matched), (0, 0))
+
+    # Keep all 32 bits of a five-byte tag's field number, so 2^29 + 1 is an unknown field
+    def test_five_byte_tag(self):
+        body = km.features([km.entry(b"a", km.feature(km.LIST_FLOAT, km.float_list([7])))])
+        result = walk(bytes([0x8A, 0x80, 0x80, 0x80, 0x00]) + km.varint(len(body)) + body, self.tables)
+        self.assertEqual((result.error, result.matched), (0, 1))
+        result = walk(bytes([0x8A, 0x80, 0x80, 0x80, 0x10]) + km.varint(len(body)) + body, self.tables)
+        self.assertEqual((result.error, result.matched), (0, 0))
+
+    # Drop a tag whose first five bytes all continue, also where its level ends after them
+    def test_six_byte_tag(self):
+        body = km.features([km.entry(b"a", km.feature(km.LIST_FLOAT, km.float_list([7])))])
+        result = walk(bytes([0x8A, 0x80, 0x80, 0x80, 0x80, 0x00]) + km.varint(len(body)) + body, self.tables)
+        self.assertEqual(result.error, km.FLAG_VARINT)
+        self.assertEqual(self.error_of(bytes([0x8A, 0x80, 0x80, 0x80, 0x80])), km.FLAG_VARINT)
+        self.assertEqual(self.error_of(bytes([0x8A, 0x80, 0x80, 0x80])), km.FLAG_PARSE)
 
 
 class FramingTest(unittest.TestCase):
