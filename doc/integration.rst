@@ -183,9 +183,9 @@ schema as follows.
 6. Write CONTROL.ENABLE to 1.
 
 A write answered with ``reg_err`` has not been applied, except when a core
-reset came during it. Write it again in either case. The schema compiler in
-the reference model (``model/``) produces the matrix, the displacements and
-the tables for a list of names.
+reset came during it. Write it again in either case, a table entry from its
+low half. The schema compiler in the reference model (``model/``) produces
+the matrix, the displacements and the tables for a list of names.
 
 To change the schema while records flow, follow the switch sequence in the
 interface guide. A record waiting in the ingress buffer is parsed with the
@@ -214,7 +214,7 @@ Back-pressure and throughput
 
 ``feat_ready`` may fall at any time. The slice holds the word and stops
 draining. While it waits, the other bank group can still fill with the next
-record, and then the parser stops. The 128-beat ingress buffer then fills and
+record, and then the parser stops. The 132-beat ingress buffer then fills and
 ``rec_ready`` falls, which back-pressures the decompressor. Nothing is lost.
 
 The throughput goals in the interface guide assume that the packer takes one

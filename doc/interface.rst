@@ -176,6 +176,9 @@ Clocks
      - 250 MHz (4.0 ns), asynchronous to ``clk``
      - 100 MHz
 
+Either clock may run slower, in any phase, as long as the ``reg_clk`` period
+stays at least three ``clk`` periods.
+
 ``clk`` must run while ``rst_n`` is low, and ``reg_clk`` must run while
 ``reg_rst_n`` is low. In scan shift mode ``scan_en`` is 1, the memories are
 disabled, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
@@ -201,7 +204,7 @@ lane. The LENGTH check uses this count, and the payload length in the summary
 word is read from the first eight bytes counted, also when the byte enables
 are malformed.
 
-The ingress buffer holds 128 beats. It takes beats while it has room, also
+The ingress buffer holds 132 beats. It takes beats while it has room, also
 while the parser is disabled, so ``rec_ready`` falls only when the buffer is
 full, while the core is in reset (see `Resets`_), and during the zero sweep
 that follows every core reset.
@@ -283,7 +286,8 @@ The walk follows protobuf's rules for these fields.
 
 * Unknown fields are skipped by wire type (0 varint, 1 eight bytes, 2 length
   delimited, 5 four bytes). A known field number with a wire type other than
-  the one in the table is skipped in the same way.
+  the one in the table is skipped in the same way. Field numbers of 2^29 and
+  more are unknown fields.
 * The block never looks inside a skipped field. It reads the tag and, for
   wire type 2, the length, which is checked like every other length. The
   bytes inside can be anything. This holds for unknown fields, ``bytes_list``
@@ -383,9 +387,9 @@ dropped, as described under `Feature stream`_.
      - The byte enables are malformed on some beat of the record.
    * - 5
      - VARINT
-     - The first ten bytes of a varint all have the continuation bit set, or
-       a varint value (not a tag or a length) reaches the end of its level
-       before its last byte.
+     - The first ten bytes of a varint all have the continuation bit set, the
+       first five bytes of a tag all have it set, or a varint value (not a
+       tag or a length) reaches the end of its level before its last byte.
    * - 6
      - DEPTH
      - A push beyond eight levels. The flag is kept but cannot be set,
@@ -393,8 +397,8 @@ dropped, as described under `Feature stream`_.
    * - 7
      - OVERRUN
      - A pushed length overruns its parent. The 25-bit end position carries,
-       the length has a bit at 24 or above, or the end lies beyond the
-       parent's end.
+       the length has a bit at 24 or above (every bit of its varint counts,
+       also above bit 63), or the end lies beyond the parent's end.
    * - 8
      - PARSE
      - A value comes before the key in a map entry, a wire type is 3, 4, 6
@@ -430,6 +434,8 @@ Several errors in one record are reported as follows.
   reported together.
 * Walk flags (bits 5 to 9) are reported only when no framing flag is set.
   The walk stops at its first error, so at most one of them is set.
+* A field number of 0 or a wire type of 3, 4, 6 or 7 gives PARSE from the tag
+  alone, before the bytes behind it are read.
 * Within one field the checks run in the order VARINT, PARSE, OVERRUN,
   DUPLICATE. A length whose first ten bytes all continue gives VARINT even
   when its level ends right after them, and a packed float run whose length
@@ -531,7 +537,8 @@ Summary word
    * - 124:103
      - Value cycles, saturating. Every cycle from the first to the last value
        cycle of each packed run counts, stalls included, and each unpacked
-       value counts one.
+       value counts one. In a packed run that a walk error ends, they are not
+       specified.
    * - 127:125
      - 0
 
@@ -643,8 +650,8 @@ Register map
      - OUT_WORDS
      - RW*
      - 1024
-     - Bits 10:0, image extent in words. A value above 1024 answers
-       ``reg_err``.
+     - Bits 10:0, image extent in words. A write whose 32-bit data is above
+       1024 answers ``reg_err``.
    * - 0x003
      - RECORD_COUNT
      - RO
@@ -721,8 +728,9 @@ Access rules
   the entry and the data. The high-half write to the same table and entry then
   writes the 64-bit word and clears the staging. A high-half write without a
   matching staged low half answers ``reg_err``. A second low-half write
-  replaces the staged one. A table read returns the stored word, never the
-  staged half.
+  replaces the staged one. The staging is kept until the matching high-half
+  write, another low-half write or a core reset. A table read returns the
+  stored word, never the staged half.
 * Table reads wait for a cycle in which the name matcher does not use the
   table. The matcher has priority.
 
@@ -743,7 +751,8 @@ Status
      - IDLE
      - The parser is between records, and no record is in flight between the
        parser and the image fill. The drain may still run, and the ingress
-       buffer is not considered.
+       buffer is not considered. It is 1 during the zero sweep, so RW* writes
+       are accepted then.
    * - 2
      - SWEEPING
      - The zero sweep after a core reset is running.
@@ -812,22 +821,29 @@ sweep. The first word on the feature stream is then the ABORTED summary word.
 The ingress starts outside a record, so beats of a record cut by the reset are
 discarded until the next ``rec_start``.
 
-The register port sees the core in reset from ``rst_n`` falling until about
-three ``reg_clk`` cycles after it rises. Every transfer in that time is
-answered with ``reg_err`` and has no effect. An open transfer ends with
-``reg_err``. A write that was already in the core when the reset came may or
-may not have been applied, and it is also answered with ``reg_err``.
+The register port sees the core in reset from ``rst_n`` falling until the
+third or fourth ``reg_clk`` edge after it rises. Every transfer in that time is
+answered with ``reg_err`` and has no effect. A transfer that starts at or
+before the third edge after the rise is answered with ``reg_err``, and one
+that starts at the fifth edge or later is answered normally. An open transfer
+ends with ``reg_err``. A write that was already in the core when the reset
+came may or may not have been applied, and it is also answered with
+``reg_err``.
 
 Register port reset
 -------------------
 
 ``reg_ack`` is low while the port is held in reset, and no transfer starts.
-The port forgets an open transfer. A write that had already reached the core
-may still be applied, and its answer is never given. The port's record of the
-previous ``reg_req`` level resets to 0, so a ``reg_req`` that is high when the
-port leaves reset starts a new transfer. Drop ``reg_req`` while ``reg_rst_n``
-is low if you want to abandon the old transfer. The new transfer waits until
-the handshake into the core has returned to idle.
+The port is held in reset from the third ``reg_clk`` edge after ``reg_rst_n``
+falls through the fourth edge after it rises. At the first two edges after the
+fall a transfer can still start, and up to the third an open transfer can
+still end with its normal answer. The port forgets an open transfer. A write
+that had already reached the core may still be applied, and its answer is
+never given. The port's record of the previous ``reg_req`` level resets to 0,
+so a ``reg_req`` that is high when the port leaves reset starts a new
+transfer. Drop ``reg_req`` while ``reg_rst_n`` is low if you want to abandon
+the old transfer. The new transfer waits until the handshake into the core has
+returned to idle.
 
 Both resets
 -----------
@@ -864,7 +880,8 @@ Where requests meet
      - The staging is cleared, so the following high-half write answers
        ``reg_err``
    * - Write answered with ``reg_err`` because of a core reset
-     - May or may not have been applied. Read it back or write it again.
+     - May or may not have been applied. Read it back or write it again, a
+       table entry from its low half.
    * - Image fill against drain
      - Cannot meet. A bank group fills only after its previous drain and
        any clearing of a dropped record's rows have ended.

@@ -1,16 +1,17 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -394,7 +394,8 @@
+@@ -398,7 +398,9 @@
       - OVERRUN
       - A pushed length overruns its parent. The 25-bit end position carries,
-        the length has a bit at 24 or above, or the end lies beyond the
--       parent's end.
-+       parent's end. Never set in the ECO 1 revision, which clamps the length
-+       instead (see `Overrun clamp`_).
+        the length has a bit at 24 or above (every bit of its varint counts,
+-       also above bit 63), or the end lies beyond the parent's end.
++       also above bit 63), or the end lies beyond the parent's end. Never
++       set in the ECO 1 revision, which clamps the length instead (see
++       `Overrun clamp`_).
     * - 8
       - PARSE
       - A value comes before the key in a map entry, a wire type is 3, 4, 6
-@@ -416,7 +417,9 @@
+@@ -420,7 +422,9 @@
         The record is kept.
     * - 12
       - TRUNCATED
@@ -21,7 +22,7 @@
     * - 15:13
       -
       - 0
-@@ -496,7 +499,7 @@
+@@ -502,7 +506,7 @@
     * - 13
       - OVERFLOW, some elements of this feature were not written
     * - 14
@@ -30,7 +31,7 @@
     * - 127:15
       - 0
  
-@@ -917,6 +920,99 @@
+@@ -934,6 +938,103 @@
  stops, and ``rec_ready`` falls once the ingress buffer is full.
  
  
@@ -43,16 +44,19 @@
 +Clamped lengths
 +---------------
 +
-+A pushed length overruns its parent when it has a bit at 24 or above, when
-+the 25-bit end position carries, or when its end lies beyond the parent's end.
-+The walk then clamps the length to the parent's remainder, counted from the
-+byte after the field's header, so the new level ends where its parent ends.
-+The level is a clamped level, and the walk goes on inside it as usual. The
-+clamp costs the walk one ``clk`` cycle after the push, in which the level takes
-+its parent's end. Every length-delimited field can be clamped: Features, map
-+entry, key, Feature, list, packed run and every skipped field. A clamped key is
-+hashed from the bytes that remain, and the length folded into its hash is the
-+clamped length.
++A pushed length overruns its parent when it has a bit at 24 or above (every bit
++of its varint counts, also above bit 63), when the 25-bit end position carries,
++or when its end lies beyond the parent's end. The walk then clamps the length
++to the parent's remainder, counted from the byte after the field's header, so
++the new level ends where its parent ends. The level is a clamped level, and the
++walk goes on inside it as usual. The clamp costs the walk one ``clk`` cycle
++after the push, in which the level takes its parent's end. That cycle is not a
++value cycle, and a cut value at a clamped run's end takes its place like a
++whole one, so a clamped float run of *n* bytes takes ceil(*n* / 16) value
++cycles and a cut varint takes a lane. Every length-delimited field can be
++clamped: Features, map entry, key, Feature, list, packed run and every skipped
++field. A clamped key is hashed from the bytes that remain, and the length
++folded into its hash is the clamped length.
 +
 +A clamp never drops the record. It sets TRUNCATED in the summary word, and
 +OVERRUN is never set. When the clamped level is the Feature of a matched key
@@ -121,10 +125,11 @@
 +with a length that fits is an ordinary level, and a crossing of its end still
 +gives PARSE, or VARINT for a varint value. Every other error of the base
 +revision also drops the record inside a clamped level: ten continuing varint
-+bytes, a wire type of 3, 4, 6 or 7, field number 0, a value before its key, a
-+repeated matched key, and a packed float run whose length is not a multiple
-+of 4. The last is checked on the length as sent, before any clamp, so a ragged
-+run that overruns gives PARSE and is not clamped.
++bytes, a tag of more than five bytes, a wire type of 3, 4, 6 or 7, field
++number 0, a value before its key, a repeated matched key, and a packed float
++run whose length is not a multiple of 4. The last is checked on the length
++as sent, before any clamp, so a ragged run that overruns gives PARSE and is
++not clamped.
 +
 +
  Late changes
