@@ -76,5 +76,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Crossings from reg_clk to clk
 # The front's request level and held transfer are sampled by the core
 # through a two-flop synchronizer, so the path is bounded to one core period.
+# The hold exception names the core's flops and clock gate enables, so that
+# scan_out[8], which chain 8 drives from a reg_clk flop, keeps its hold check
+# wherever scan_en is not held at 0.
 set_max_delay 941.1 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set clk_capture_pins [concat [all_registers -clock clk -data_pins] [get_pins -quiet -hierarchical */ENA]]
+set_false_path -hold -from [get_clocks reg_clk] -to $clk_capture_pins

@@ -57,11 +57,14 @@ set_false_path -hold -from $reset_inputs
 
 # Register port into the core
 # No scan path runs from a reg_clk flop to a clk flop, since the reg_clk flops
-# close chain 8 behind the lockup latch. Every such path ends on a D or clock
-# gate enable that scan_en = 1 deselects, so it carries nothing while shifting
-# and has no hold check. Its wires keep the functional mode's bound.
+# close chain 8 behind the lockup latch. Every such path ends on a clk flop's
+# data pin or a clock gate enable that scan_en = 1 deselects, so it carries
+# nothing while shifting and has no hold check there. Its wires keep the
+# functional mode's bound. The exception names those pins, so scan_out[8]
+# keeps its hold check against clk.
 set_max_delay 941.1 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set clk_capture_pins [concat [all_registers -clock clk -data_pins] [get_pins -quiet -hierarchical */ENA]]
+set_false_path -hold -from [get_clocks reg_clk] -to $clk_capture_pins
 
 # Chain 8 ends on a reg_clk flop, while scan_out[8] counts against clk. The
 # tester clocks both from one source while shifting, so that port keeps the
