@@ -197,7 +197,7 @@ flow-ci: check-floorplan $(FLOW_DIR)/place.png
 SIGNOFF_CONFIG := signoff/knysna_rp.toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: model-test cases cases-check bench early ci ci-lane signoff signoff-run final-report final-report-bad \
+.PHONY: model-test cases cases-check bench early ci ci-lane signoff signoff-run final-report final-report-bad scan-en-report \
   scan-shift scan-shift-bad four-state four-state-bad
 
 model-test:
@@ -275,6 +275,15 @@ final-report-bad: $(FLOW_DIR)/final.odb
 	  | tee $(LOGS)/final_report_bad.log | grep -E '^(PASS|MISS)'
 	grep -q '^MISS  slvt_share' $(LOGS)/final_report_bad.log
 	@echo "final-report-bad: the all-SLVT copy was refused as expected"
+
+# Measure scan_en's settle and hold times at the boundary, one corner a session
+scan-en-report: $(FLOW_DIR)/final.odb
+	for corner in $(ROUTE_CORNERS); do \
+	  rm -f $(FLOW_DIR)/reports/scan_en_$$corner.txt $(FLOW_DIR)/reports/scan_en_$${corner}_paths.txt; \
+	  CORNERS=$$corner $(RUN_OPENROAD) flow/scan_en_report.tcl 2>&1 | tee $(LOGS)/scan_en_$$corner.log \
+	    | grep -E '^scan_en|ERROR|^Error'; \
+	  test -s $(FLOW_DIR)/reports/scan_en_$$corner.txt; \
+	done
 
 # Flush every scan chain of the final netlist, then break one and expect a failure
 scan-shift: $(FLOW_DIR)/final.odb
