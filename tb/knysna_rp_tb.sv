@@ -1003,6 +1003,8 @@ module knysna_rp_tb;
 
   `include "rp_register_tests.svh"
   `include "rp_reset_tests.svh"
+  `include "rp_record_builder.svh"
+  `include "rp_enable_tests.svh"
 
   // Run the chosen test
   initial begin
@@ -1020,13 +1022,18 @@ module knysna_rp_tb;
     case (test_name)
       "workload", "int64", "schema", "mixed", "errors", "offsets": load_case(test_name);
       "regs": load_case("offsets");
+      "enable": $display("%t bench: the enable test builds its own records", $realtime);
       "core_reset", "front_reset", "both_resets": load_case(case_for(test_name));
       default: error({"unknown test ", test_name});
     endcase
     collect_schema_values();
     start_up();
     case (test_name)
-      "regs": test_regs();
+      "regs": begin
+        test_regs();
+        test_enable();
+      end
+      "enable": test_enable();
       "core_reset": test_core_reset();
       "front_reset": test_front_reset();
       "both_resets": test_both_resets();

@@ -48,7 +48,7 @@
          end else begin
            run_case(100, 0);
          end
-@@ -999,11 +1018,92 @@
+@@ -999,6 +1018,9 @@
      if (test_name == "int64") begin
        int64_figure();
      end
@@ -58,7 +58,9 @@
    endtask
  
    `include "rp_register_tests.svh"
-   `include "rp_reset_tests.svh"
+@@ -1006,6 +1028,84 @@
+   `include "rp_record_builder.svh"
+   `include "rp_enable_tests.svh"
  
 +  // Truncation on the feature stream
 +  bit count_slot [1024];
@@ -141,13 +143,14 @@
    // Run the chosen test
    initial begin
      #0.002;
-@@ -1018,12 +1118,15 @@
+@@ -1020,13 +1120,16 @@
        default: watchdog_ns = 100000.0;
      endcase
      case (test_name)
 -      "workload", "int64", "schema", "mixed", "errors", "offsets": load_case(test_name);
 +      "workload", "int64", "schema", "mixed", "errors", "offsets", "clamp": load_case(test_name);
        "regs": load_case("offsets");
+       "enable": $display("%t bench: the enable test builds its own records", $realtime);
        "core_reset", "front_reset", "both_resets": load_case(case_for(test_name));
        default: error({"unknown test ", test_name});
      endcase
@@ -157,7 +160,7 @@
 +    end
      start_up();
      case (test_name)
-       "regs": test_regs();
+       "regs": begin
 --- a/tb/rp_register_tests.svh
 +++ b/tb/rp_register_tests.svh
 @@ -45,7 +45,7 @@

@@ -1,5 +1,3 @@
-diff --git a/tb/knysna_rp_tb.sv b/tb/knysna_rp_tb.sv
-index 91e09e7..720b68a 100644
 --- a/tb/knysna_rp_tb.sv
 +++ b/tb/knysna_rp_tb.sv
 @@ -147,11 +147,13 @@ module knysna_rp_tb;
@@ -72,10 +70,10 @@ index 91e09e7..720b68a 100644
    `include "rp_register_tests.svh"
    `include "rp_reset_tests.svh"
 +  `include "rp_unmatched_tests.svh"
+   `include "rp_record_builder.svh"
+   `include "rp_enable_tests.svh"
  
-   // Truncation on the feature stream
-   bit count_slot [1024];
-@@ -1114,7 +1137,7 @@ module knysna_rp_tb;
+@@ -1116,7 +1139,7 @@ module knysna_rp_tb;
      case (test_name)
        "workload": watchdog_ns = 160000.0;
        "schema": watchdog_ns = 180000.0;
@@ -84,20 +82,14 @@ index 91e09e7..720b68a 100644
        default: watchdog_ns = 100000.0;
      endcase
      case (test_name)
-@@ -1129,7 +1152,10 @@ module knysna_rp_tb;
-     end
-     start_up();
-     case (test_name)
--      "regs": test_regs();
-+      "regs": begin
-+        test_regs();
+@@ -1135,6 +1158,7 @@ module knysna_rp_tb;
+       "regs": begin
+         test_regs();
+         test_enable();
 +        test_unmatched();
-+      end
+       end
+       "enable": test_enable();
        "core_reset": test_core_reset();
-       "front_reset": test_front_reset();
-       "both_resets": test_both_resets();
-diff --git a/tb/rp_feature_checker.sv b/tb/rp_feature_checker.sv
-index 29cc301..28e8f5f 100644
 --- a/tb/rp_feature_checker.sv
 +++ b/tb/rp_feature_checker.sv
 @@ -27,6 +27,8 @@ module rp_feature_checker (
@@ -140,8 +132,6 @@ index 29cc301..28e8f5f 100644
          end
        end
      end
-diff --git a/tb/rp_register_tests.svh b/tb/rp_register_tests.svh
-index 6f2ccd5..8befefa 100644
 --- a/tb/rp_register_tests.svh
 +++ b/tb/rp_register_tests.svh
 @@ -200,9 +200,9 @@
@@ -165,8 +155,6 @@ index 6f2ccd5..8befefa 100644
      write_refused(REG_CONTROL, 1);
      write_refused(REG_MATRIX + 12'd9, 32'h0);
      write_refused(REG_HASH + 12'(2 * 30 + 1), 32'h2468_ACE0);
-diff --git a/tb/rp_reset_tests.svh b/tb/rp_reset_tests.svh
-index b360d0d..e0fcaeb 100644
 --- a/tb/rp_reset_tests.svh
 +++ b/tb/rp_reset_tests.svh
 @@ -65,6 +65,7 @@
@@ -177,9 +165,6 @@ index b360d0d..e0fcaeb 100644
      case (fifo_state)
        0: expect_reg(REG_STATUS, 32'b1010, 32'b1111);
        1: expect_reg(REG_STATUS, 32'b0010, 32'b1111);
-diff --git a/tb/rp_unmatched_tests.svh b/tb/rp_unmatched_tests.svh
-new file mode 100644
-index 0000000..bb68020
 --- /dev/null
 +++ b/tb/rp_unmatched_tests.svh
 @@ -0,0 +1,313 @@
