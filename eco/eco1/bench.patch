@@ -48,7 +48,7 @@
          end else begin
            run_case(100, 0);
          end
-@@ -999,6 +1018,9 @@
+@@ -999,12 +1018,94 @@
      if (test_name == "int64") begin
        int64_figure();
      end
@@ -58,10 +58,11 @@
    endtask
  
    `include "rp_register_tests.svh"
-@@ -1006,6 +1028,84 @@
+   `include "rp_reset_tests.svh"
    `include "rp_record_builder.svh"
    `include "rp_enable_tests.svh"
- 
++  `include "rp_clamp_tests.svh"
++
 +  // Truncation on the feature stream
 +  bit count_slot [1024];
 +  bit slots_known;
@@ -139,11 +140,10 @@
 +      error("the clamp case did not reach a kept, a dropped and a count word truncation");
 +    end
 +  endtask
-+
+ 
    // Run the chosen test
    initial begin
-     #0.002;
-@@ -1020,13 +1120,16 @@
+@@ -1020,13 +1121,16 @@
        default: watchdog_ns = 100000.0;
      endcase
      case (test_name)
@@ -161,6 +161,17 @@
      start_up();
      case (test_name)
        "regs": begin
+@@ -1034,6 +1138,10 @@
+         test_enable();
+       end
+       "enable": test_enable();
++      "clamp": begin
++        test_case();
++        test_clamped_varints();
++      end
+       "core_reset": test_core_reset();
+       "front_reset": test_front_reset();
+       "both_resets": test_both_resets();
 --- a/tb/rp_register_tests.svh
 +++ b/tb/rp_register_tests.svh
 @@ -45,7 +45,7 @@
@@ -184,3 +195,80 @@
      ]
    },
    "spec": "doc/spec.rst",
+--- /dev/null
++++ b/tb/rp_clamp_tests.svh
+@@ -0,0 +1,74 @@
++// Clamped run tests
++
++  // Flags of a clamped run ending in a long varint
++  localparam logic [15:0] LONG_VARINT_FLAGS = 16'h1021;
++
++  // Slot of the int64 feature
++  localparam int INT64_OFFSET = 0;
++  localparam int INT64_CAPACITY = 8;
++
++  // Build a clamped int64 entry
++  // The packed run's length of 60 overruns its Int64List, so the run is
++  // clamped to the short varints and the ten bytes of 0x80 behind them.
++  function automatic byte_string_t clamped_int64_entry(input string name, input int varints);
++    byte_string_t list;
++    byte_string_t entry;
++    list.push_back(8'h0A);
++    list.push_back(8'h3C);
++    for (int index = 0; index < varints; index++) begin
++      list.push_back(8'(5 + index));
++    end
++    repeat (10) begin
++      list.push_back(8'h80);
++    end
++    entry = length_field(1, text_bytes(name));
++    append_bytes(entry, length_field(2, length_field(3, list)));
++    return entry;
++  endfunction
++
++  // Long varints at a clamped end
++  task automatic test_clamped_varints();
++    int varint_counts [3] = '{1, 2, 3};
++    byte_string_t entries [$];
++    byte_string_t prefix;
++    byte_string_t payload;
++    byte_string_t record;
++    schema_feature_t feature;
++    schema_feature_t schema [$];
++    string short_varints;
++
++    // Load the int64 feature
++    $display("%t clamp: loading the int64 feature", $realtime);
++    u_sink.ready_percent = 100;
++    u_source.gap_percent = 0;
++    write_reg(REG_CONTROL, 0);
++    wait_idle();
++    feature.name = "in";
++    feature.int64 = 1;
++    feature.offset = INT64_OFFSET;
++    feature.capacity = INT64_CAPACITY;
++    schema.push_back(feature);
++    load_schema(schema, 1);
++    write_reg(REG_CONTROL, 1);
++
++    // Send one record for each count of short varints
++    // The ten bytes follow one, two or three short varints, so with two lanes
++    // they start in either lane of a step.
++    foreach (varint_counts[index]) begin
++      entries.delete();
++      entries.push_back(clamped_int64_entry("in", varint_counts[index]));
++      payload = example_payload(prefix, entries);
++      record = framed_record(payload);
++      short_varints = $sformatf("%0d short varints", varint_counts[index]);
++      if (varint_counts[index] == 1) begin
++        short_varints = "1 short varint";
++      end
++      $display("%t clamp: ten continuing bytes at the clamped end after %s", $realtime, short_varints);
++      expect_dropped(LONG_VARINT_FLAGS, payload.size());
++      push_built_record(record);
++      wait_streams(20000);
++    end
++
++    // Compare the counters
++    check_counters();
++  endtask

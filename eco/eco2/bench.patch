@@ -72,8 +72,8 @@
 +  `include "rp_unmatched_tests.svh"
    `include "rp_record_builder.svh"
    `include "rp_enable_tests.svh"
- 
-@@ -1116,7 +1139,7 @@ module knysna_rp_tb;
+   `include "rp_clamp_tests.svh"
+@@ -1117,7 +1140,7 @@ module knysna_rp_tb;
      case (test_name)
        "workload": watchdog_ns = 160000.0;
        "schema": watchdog_ns = 180000.0;
@@ -82,14 +82,14 @@
        default: watchdog_ns = 100000.0;
      endcase
      case (test_name)
-@@ -1135,6 +1158,7 @@ module knysna_rp_tb;
+@@ -1136,6 +1159,7 @@ module knysna_rp_tb;
        "regs": begin
          test_regs();
          test_enable();
 +        test_unmatched();
        end
        "enable": test_enable();
-       "core_reset": test_core_reset();
+       "clamp": begin
 --- a/tb/rp_feature_checker.sv
 +++ b/tb/rp_feature_checker.sv
 @@ -27,6 +27,8 @@ module rp_feature_checker (
