@@ -277,13 +277,18 @@ final-report-bad: $(FLOW_DIR)/final.odb
 	@echo "final-report-bad: the all-SLVT copy was refused as expected"
 
 # Measure scan_en's settle and hold times at the boundary, one corner a session
-scan-en-report: $(FLOW_DIR)/final.odb
+# The arguments are the revision's folder and its functional constraints.
+define scan_en_report
 	for corner in $(ROUTE_CORNERS); do \
-	  rm -f $(FLOW_DIR)/reports/scan_en_$$corner.txt $(FLOW_DIR)/reports/scan_en_$${corner}_paths.txt; \
-	  CORNERS=$$corner $(RUN_OPENROAD) flow/scan_en_report.tcl 2>&1 | tee $(LOGS)/scan_en_$$corner.log \
-	    | grep -E '^scan_en|ERROR|^Error'; \
-	  test -s $(FLOW_DIR)/reports/scan_en_$$corner.txt; \
+	  rm -f $(1)/reports/scan_en_$$corner.txt $(1)/reports/scan_en_$${corner}_paths.txt; \
+	  FLOW_DIR=$(1) SDC_FILE=$(2) CORNERS=$$corner $(RUN_OPENROAD) flow/scan_en_report.tcl 2>&1 \
+	    | tee $(1)/logs/scan_en_$$corner.log | grep -E '^scan_en|ERROR|^Error'; \
+	  test -s $(1)/reports/scan_en_$$corner.txt; \
 	done
+endef
+
+scan-en-report: $(FLOW_DIR)/final.odb
+	$(call scan_en_report,$(FLOW_DIR),$(SDC_FILE))
 
 # Flush every scan chain of the final netlist, then break one and expect a failure
 scan-shift: $(FLOW_DIR)/final.odb
@@ -307,8 +312,9 @@ four-state-bad: $(FLOW_DIR)/final.odb
 signoff:
 	@passed=0; failed=0; \
 	for step in signoff-run final-report final-report-bad scan-shift scan-shift-bad four-state four-state-bad \
-	    handoff-base pin-order-check-base pin-order-check-bad \
-	    eco1-signoff handoff-eco1 pin-order-check-eco1 eco2-signoff handoff-eco2 pin-order-check-eco2; do \
+	    scan-en-report handoff-base pin-order-check-base pin-order-check-bad \
+	    eco1-signoff eco1-scan-en handoff-eco1 pin-order-check-eco1 \
+	    eco2-signoff eco2-scan-en handoff-eco2 pin-order-check-eco2; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \

@@ -22,7 +22,7 @@ ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $
 
 # Rules for one revision, given its name
 define eco_revision
-.PHONY: $(1)-synth $(1)-table $(1)-route $(1)-final $(1)-signoff $(1)-map
+.PHONY: $(1)-synth $(1)-table $(1)-route $(1)-final $(1)-signoff $(1)-scan-en $(1)-map
 
 $(1)-synth: build/$(1)/synth.v
 $(1)-table: build/$(1)/synth_table.tcl
@@ -33,6 +33,10 @@ $(1)-final: build/$(1)/final.gds
 $(1)-signoff: build/$(1)/final.gds
 	signoff run signoff/knysna_rp_$(1).toml --record -j $(SIGNOFF_JOBS) --out build/signoff_$(1) 2>&1 \
 	  | tee build/$(1)/logs/signoff.log
+
+# Measure scan_en at the revision's boundary
+$(1)-scan-en: build/$(1)/final.odb
+	$$(call scan_en_report,build/$(1),build/$(1)/src/$(SDC_FILE))
 
 # Map the revision's new and moved cells over the die
 $(1)-map: build/$(1)/final.gds

@@ -31,16 +31,16 @@ foreach clock {clk reg_clk} {
   set_input_delay 0 -clock $clock [get_ports scan_en]
 
   # Find the worst setup and hold paths into the clock's pins
-  set late [find_timing_paths -path_delay max -from [get_ports scan_en] -to [get_clocks $clock] -group_path_count 1]
-  set early [find_timing_paths -path_delay min -from [get_ports scan_en] -to [get_clocks $clock] -group_path_count 1]
-  if {![llength $late] || ![llength $early]} {
-    close $handle
-    error "scan_en_report: no path from scan_en to $clock"
+  # Each search frees the paths of the one before, so read them at once.
+  foreach {kind delay} {late max early min} {
+    set paths [find_timing_paths -path_delay $delay -from [get_ports scan_en] -to [get_clocks $clock] -group_path_count 1]
+    if {![llength $paths]} {
+      close $handle
+      error "scan_en_report: no $delay path from scan_en to $clock"
+    }
+    set ${kind}_slack [get_property [lindex $paths 0] slack]
+    set ${kind}_pin [get_full_name [get_property [lindex $paths 0] endpoint]]
   }
-  set late_slack [get_property [lindex $late 0] slack]
-  set early_slack [get_property [lindex $early 0] slack]
-  set late_pin [get_full_name [get_property [lindex $late 0] endpoint]]
-  set early_pin [get_full_name [get_property [lindex $early 0] endpoint]]
 
   # Report the settle time before the edge and the hold time after it
   set settle [expr {$period - $late_slack}]
