@@ -159,6 +159,17 @@ clock.
    * - ``rst_n`` and ``reg_rst_n``
      - Bounded to 941.1 ps of wire, no hold check
      - As in ``func``
+   * - ``scan_en``
+     - Held at 0, no timing check. A change must settle 3.45 ns before the
+       next ``clk`` edge and 1.59 ns before the next ``reg_clk`` edge, and
+       must not come within 269 ps after a ``clk`` edge
+     - Held at 1, with the same settle and hold times
+
+The ``scan_en`` times are the base revision's at SS (run signoff-12), where
+they are longest, counted from the clock edge at the block's pin and with the
+specification's uncertainty. At FF the base needs 2.18 ns before a ``clk``
+edge, 0.96 ns before a ``reg_clk`` edge and 180 ps after a ``clk`` edge.
+``make scan-en-report`` measures them on a routed database.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_L`` drives each input
 and that each output drives 10 fF. The ``scan_out`` pins are held at 0 in

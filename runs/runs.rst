@@ -408,6 +408,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,566
      - 88,136
      - signoff-11.rst
+   * - signoff-12
+     - ee8a093, a record starts only while ENABLE is 1
+     - the base rebuilt from an empty ``build/`` with ``scan_out[8]``'s hold checked and the loop rounds aimed at 70 ps, sign-off run and own checks, SIGNOFF PASS
+     - +3.9
+     - 0.0
+     - +5.2 (FF)
+     - 0
+     - pass
+     - 12,512
+     - 87,673
+     - signoff-12.rst
    * - eco1-route
      - ECO 1 patch on 76e444c
      - ECO stage on the base of signoff-8, to global route
