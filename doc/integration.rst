@@ -280,9 +280,9 @@ The models carry the functional mode (``scan_en`` held at 0), with these arcs.
 The ``scan_out`` pins have no arc, because they are held at 0 in this mode.
 Time scan shift from the netlist, the SPEF and the ``shift`` constraints.
 
-The base revision's models, written from the database of run signoff-9, give
-these figures, rise and fall together. The output arrivals count from the
-clock edge at ``clk`` into a 10 fF load.
+The base revision's models, written from the database of run signoff-12,
+give these figures, rise and fall together. The output arrivals count from
+the clock edge at ``clk`` into a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -291,40 +291,21 @@ clock edge at ``clk`` into a 10 fF load.
      - SS
      - FF
    * - ``clk`` insertion, clock tree path minimum to maximum
-     - 223 to 318
-     - 157 to 225
+     - 246 to 358
+     - 173 to 251
    * - ``reg_clk`` insertion, clock tree path minimum to maximum
-     - 88 to 114
-     - 61 to 75
-   * - Latest functional output (``rec_ready``)
-     - 696.5
-     - 436.1
-   * - Earliest functional output (``feat_data[63]``)
-     - 331.1
-     - 209.7
+     - 87 to 115
+     - 60 to 74
+   * - Latest functional output
+     - 746.5 (``feat_valid``)
+     - 457.7 (``rec_ready``)
+   * - Earliest functional output (``feat_data[100]``)
+     - 363.4
+     - 238.8
 
-The ECO revisions' models, written by ``make handoff-eco1`` from the
-database of run eco1-6 and by ``make handoff-eco2`` from that of run eco2-2,
-move the outputs by a few picoseconds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (ps)
-     - ECO 1, SS
-     - ECO 1, FF
-     - ECO 2, SS
-     - ECO 2, FF
-   * - Latest functional output (``rec_ready``)
-     - 707.8
-     - 449.7
-     - 688.7
-     - 436.1
-   * - Earliest functional output
-     - 334.8 (``feat_data[63]``)
-     - 212.2 (``feat_data[56]``)
-     - 335.5 (``feat_data[63]``)
-     - 213.1 (``feat_data[56]``)
+``make handoff-eco1`` and ``make handoff-eco2`` write the ECO revisions'
+models from their routed databases. Neither revision is laid out on the
+current sources, so their models are not given here.
 
 The models are written from the functional constraints with no driving cell
 on ``clk`` and ``reg_clk``. ``write_timing_model`` counts a clock port's
@@ -430,8 +411,9 @@ that it chose on the revision's database, the one nearest the mean clock
 arrival at SS and FF. The copies set the clocks propagated, as that
 procedure does once the tree is built. ``clk`` and ``reg_clk`` get no driving
 cell, as in the models. Read in OpenROAD without the kit's procedure, with
-the SPEF at both corners, the base revision's functional copy gave the same
-worst setup and hold slacks as the original.
+the SPEF at both corners, the base revision's functional copy from run
+signoff-12 gave the same worst setup and hold slacks as the original,
++6.6 ps and +5.2 ps.
 
 Checks
 ------
