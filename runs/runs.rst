@@ -562,6 +562,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,663.2
      -
      - eco1-8.rst
+   * - eco1-9
+     - ECO 1 patch on ee8a093
+     - ECO stage on signoff-12's base with a full new route (loop -19.7 at global route, -3.6 after repair), detailed route stopped in its fourth pass (3,209 violations after the third)
+     - -6.1
+     -
+     -
+     - 0
+     - not run
+     -
+     -
+     - eco1-9.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
