@@ -283,7 +283,7 @@ define scan_en_report
 	  rm -f $(1)/reports/scan_en_$$corner.txt $(1)/reports/scan_en_$${corner}_paths.txt; \
 	  FLOW_DIR=$(1) SDC_FILE=$(2) CORNERS=$$corner $(RUN_OPENROAD) flow/scan_en_report.tcl 2>&1 \
 	    | tee $(1)/logs/scan_en_$$corner.log | grep -E '^scan_en|ERROR|^Error'; \
-	  test -s $(1)/reports/scan_en_$$corner.txt; \
+	  test -s $(1)/reports/scan_en_$$corner.txt || exit 1; \
 	done
 endef
 
