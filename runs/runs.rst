@@ -573,6 +573,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco1-9.rst
+   * - eco1-10
+     - ECO 1 patch on ee8a093
+     - eco1-9's ECO stage routed in detail (0 violations after 7 passes), closure round, sign-off run, SIGNOFF PASS
+     - +1.7
+     - 0.0
+     - +6.3 (FF)
+     - 0
+     - pass
+     - 12,647
+     - 88,833
+     - eco1-10.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
