@@ -160,16 +160,62 @@ clock.
      - Bounded to 941.1 ps of wire, no hold check
      - As in ``func``
    * - ``scan_en``
-     - Held at 0, no timing check. A change must settle 3.45 ns before the
-       next ``clk`` edge and 1.59 ns before the next ``reg_clk`` edge, and
-       must not come within 269 ps after a ``clk`` edge
+     - Held at 0, no timing check. A change must settle 3.49 ns before the
+       next ``clk`` edge and 1.62 ns before the next ``reg_clk`` edge, and
+       must not come within 295 ps after a ``clk`` edge
      - Held at 1, with the same settle and hold times
 
-The ``scan_en`` times are the base revision's at SS (run signoff-12), where
-they are longest, counted from the clock edge at the block's pin and with the
-specification's uncertainty. At FF the base needs 2.18 ns before a ``clk``
-edge, 0.96 ns before a ``reg_clk`` edge and 180 ps after a ``clk`` edge.
-``make scan-en-report`` measures them on a routed database.
+The ``scan_en`` times in the table are the longest of the three revisions,
+all at SS. The table below gives each revision's own times, counted from the
+clock edge at the block's pin and with the specification's uncertainty.
+``scan_en`` reaches every scan flop and clock gate through a buffer tree
+built for slew alone, which is why it settles in more than three ``clk``
+periods. No revision needs ``scan_en`` held after a ``reg_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and run
+     - Corner
+     - Settle before ``clk`` (ps)
+     - Settle before ``reg_clk`` (ps)
+     - Hold after ``clk`` (ps)
+   * - Base, signoff-12
+     - SS
+     - 3,445.6
+     - 1,588.6
+     - 268.9
+   * - Base, signoff-12
+     - FF
+     - 2,175.8
+     - 960.5
+     - 180.0
+   * - ECO 1, eco1-10
+     - SS
+     - 3,493.7
+     - 1,622.3
+     - 279.1
+   * - ECO 1, eco1-10
+     - FF
+     - 2,179.4
+     - 949.3
+     - 201.4
+   * - ECO 2, eco2-5, closure database
+     - SS
+     - 3,464.1
+     - 1,603.7
+     - 294.8
+   * - ECO 2, eco2-5, closure database
+     - FF
+     - 2,152.8
+     - 943.2
+     - 208.2
+
+``make scan-en-report`` measures these times on the base's routed database,
+and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'.
+ECO 2's times come from the database of its first closure round, since its
+repair route did not finish in run eco2-5. The repair sizes three cells on
+setup paths and routes 31 nets again, which these times do not include.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_L`` drives each input
 and that each output drives 10 fF. The ``scan_out`` pins are held at 0 in
@@ -280,7 +326,7 @@ The models carry the functional mode (``scan_en`` held at 0), with these arcs.
 The ``scan_out`` pins have no arc, because they are held at 0 in this mode.
 Time scan shift from the netlist, the SPEF and the ``shift`` constraints.
 
-The base revision's models, written from the database of run signoff-12,
+Each revision's models, written from the routed database of the run named,
 give these figures, rise and fall together. The output arrivals count from
 the clock edge at ``clk`` into a 10 fF load.
 
@@ -288,24 +334,36 @@ the clock edge at ``clk`` into a 10 fF load.
    :header-rows: 1
 
    * - Figure (ps)
-     - SS
-     - FF
-   * - ``clk`` insertion, clock tree path minimum to maximum
+     - Base, signoff-12
+     - ECO 1, eco1-10
+   * - ``clk`` insertion at SS, clock tree path minimum to maximum
      - 246 to 358
+     - 247 to 359
+   * - ``clk`` insertion at FF
      - 173 to 251
-   * - ``reg_clk`` insertion, clock tree path minimum to maximum
+     - 174 to 251
+   * - ``reg_clk`` insertion at SS
      - 87 to 115
+     - 87 to 115
+   * - ``reg_clk`` insertion at FF
      - 60 to 74
-   * - Latest functional output
+     - 60 to 75
+   * - Latest functional output at SS
      - 746.5 (``feat_valid``)
+     - 728.8 (``rec_ready``)
+   * - Latest functional output at FF
      - 457.7 (``rec_ready``)
-   * - Earliest functional output (``feat_data[100]``)
-     - 363.4
-     - 238.8
+     - 464.1 (``rec_ready``)
+   * - Earliest functional output at SS
+     - 363.4 (``feat_data[100]``)
+     - 357.8 (``feat_data[100]``)
+   * - Earliest functional output at FF
+     - 238.8 (``feat_data[100]``)
+     - 232.7 (``feat_data[96]``)
 
 ``make handoff-eco1`` and ``make handoff-eco2`` write the ECO revisions'
-models from their routed databases. Neither revision is laid out on the
-current sources, so their models are not given here.
+models. ECO 2 has no routed final database yet (run eco2-5), so its models
+are not given here.
 
 The models are written from the functional constraints with no driving cell
 on ``clk`` and ``reg_clk``. ``write_timing_model`` counts a clock port's

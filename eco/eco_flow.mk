@@ -8,7 +8,7 @@ ECO_TIMEOUT ?= 4h
 ECO_SYNTH_TIMEOUT ?= 30m
 ECO_START_eco1 := build/base/final.odb
 ECO_START_eco2 := build/eco1/final.odb
-# ECO 1 keeps the full new route, with which it signed off (run eco1-6). Kept
+# ECO 1 keeps the full new route, with which it signed off (run eco1-10). Kept
 # wires left it 19.2 ps short (run eco1-8), since that mode repairs on
 # placement parasitics only. ECO 2 does not touch the tokenizer loop, whose
 # wires a full new route cost 26.6 ps (run eco2-4).

@@ -584,6 +584,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,647
      - 88,833
      - eco1-10.rst
+   * - eco2-5
+     - ECO 2 patch on ee8a093
+     - ECO stage on eco1-10 with the start's wires kept, detailed route (0 violations), closure round, repair route stopped at 283 violations and not finished
+     - -2.7
+     -
+     - +7.9 (FF)
+     - 0
+     - not run
+     -
+     -
+     - eco2-5.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
