@@ -214,7 +214,7 @@ periods. No revision needs ``scan_en`` held after a ``reg_clk`` edge.
 ``make scan-en-report`` measures these times on the base's routed database,
 and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'.
 ECO 2's times come from the database of its first closure round, since its
-repair route did not finish in run eco2-5. The repair sizes three cells on
+repair route did not converge in run eco2-5. The repair sizes three cells on
 setup paths and routes 31 nets again, which these times do not include.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_L`` drives each input

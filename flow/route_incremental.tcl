@@ -118,6 +118,13 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   puts "route_incremental: $violations router violations after round $round"
 }
 
+# Refuse a route that still has violations
+# Without this the stage wrote its database anyway, and the violations
+# surfaced only at sign-off.
+if {$violations > 0} {
+  error "route_incremental: $violations router violations remain after the violation rounds"
+}
+
 # Repair antennas once, and route again
 if {[check_antennas -report_file $reports/route_incremental_antennas.txt]} {
   repair_antennas

@@ -6,7 +6,7 @@ This run built ECO 2 on the signed-off ECO 1 of run eco1-10, as ``make
 signoff`` builds it at commit af377a7, with ``ECO_ROUTE_eco2=incremental``.
 ``make eco2-route`` extracted eco1-10's database and ran the ECO stage, and
 ``make eco2-final`` routed and closed it, until its repair stage's route
-stalled. ECO 2's synthesis and cone table were those that eco1-9's session
+stalled and was stopped. ECO 2's synthesis and cone table were those that eco1-9's session
 had made from the same patches.
 
 ECO stage
@@ -76,14 +76,23 @@ and 25 other cut and spacing violations, 144 of them on M2 and 108 on M3.
 ``net19011`` is in 115 of them and ``net18963`` in 63, with shorts against
 kept nets all over a region from x = 24 um to 57 um and y = 88 um to 114 um
 in the west square. The stage's first violation round destroyed the wires
-of the 140 nets named and routed them again from nothing, and its first pass
-read 1,435 violations.
+of the 140 nets named and routed them again from nothing. That route read
+1,435, 324 and 321 violations in its first three passes and again stood at
+283 from the fourth pass to the bound, with the same report. The second round
+had started when the run was stopped by hand, since the first had shown that
+routing those nets again does not clear them.
+
+The stage wrote its database after the violation rounds whatever they left,
+so the closure round and sign-off would have run on a route with 283
+violations. ``flow/route_incremental.tcl`` now stops with an error when
+violations remain after the rounds. That check was not run on a route, and
+only OpenROAD's exit status of 1 on a script error was seen.
 
 Sign-off
 ========
 
 No sign-off ran. ECO 2 has no final database, since the repair stage's
-route had not ended when this revision was landed.
+route did not converge.
 
 ``flow/scan_en_report.tcl`` ran on the first closure round's database
 (``build/eco2/closure.odb``, through ``make scan-en-report`` with
@@ -113,17 +122,16 @@ route had not ended when this revision was landed.
      - +6.2
      - +7.9
    * - Repair route
-     - not finished
-     - not finished
+     - stalled at 283 violations
+     - not read
 
 What failed or went unchecked
 =============================
 
 ECO 2 is not signed off. The repair stage's route stood at 283 violations
 for 60 passes around the three large nets whose drivers the closure round
-had resized, and its first violation round was in its first pass, at 1,435
-violations, when this revision was landed. Whether the violation rounds
-converge is not known.
+had resized, and it came back to the same 283 after its first violation
+round routed the 140 nets named again.
 
 The cause lies upstream of the route. The incremental ECO stage repairs on
 placement parasitics, which read +10.1 ps where the routed wires read

@@ -586,7 +586,7 @@ placement, and the sign-off command's figure for the routed runs.
      - eco1-10.rst
    * - eco2-5
      - ECO 2 patch on ee8a093
-     - ECO stage on eco1-10 with the start's wires kept, detailed route (0 violations), closure round, repair route stopped at 283 violations and not finished
+     - ECO stage on eco1-10 with the start's wires kept, detailed route (0 violations), closure round, repair route stalled at 283 violations in two routes and stopped
      - -2.7
      -
      - +7.9 (FF)
