@@ -271,8 +271,9 @@ Back-pressure and throughput
 
 ``feat_ready`` may fall at any time. The slice holds the word and stops
 draining. While it waits, the other bank group can still fill with the next
-record, and then the parser stops. The 132-beat ingress buffer then fills and
-``rec_ready`` falls, which back-pressures the decompressor. Nothing is lost.
+record, and then the parser stops. The ingress buffer (131 or 132 beats) then
+fills and ``rec_ready`` falls, which back-pressures the decompressor. Nothing is
+lost.
 
 The throughput goals in the interface guide assume that the packer takes one
 word a cycle. Float lists then run at 16 bytes a cycle inside a list, and whole

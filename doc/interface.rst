@@ -204,10 +204,10 @@ lane. The LENGTH check uses this count, and the payload length in the summary
 word is read from the first eight bytes counted, also when the byte enables
 are malformed.
 
-The ingress buffer holds 132 beats. It takes beats while it has room, also
-while the parser is disabled, so ``rec_ready`` falls only when the buffer is
-full, while the core is in reset (see `Resets`_), and during the zero sweep
-that follows every core reset.
+The ingress buffer holds 131 or 132 beats, depending on when the last beats
+arrive. It takes beats while it has room, also while the parser is disabled, so
+``rec_ready`` falls only when the buffer is full, while the core is in reset
+(see `Resets`_), and during the zero sweep that follows every core reset.
 
 Record format
 -------------

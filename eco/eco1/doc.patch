@@ -31,7 +31,7 @@
     * - 127:15
       - 0
  
-@@ -934,6 +938,103 @@
+@@ -934,6 +938,104 @@
  stops, and ``rec_ready`` falls once the ingress buffer is full.
  
  
@@ -126,8 +126,9 @@
 +gives PARSE, or VARINT for a varint value. Every other error of the base
 +revision also drops the record inside a clamped level: ten continuing varint
 +bytes, a tag of more than five bytes, a wire type of 3, 4, 6 or 7, field
-+number 0, a value before its key, a repeated matched key, and a packed float
-+run whose length is not a multiple of 4. The last is checked on the length
++number 0, a value before its key (a length that crosses the clamped end is cut
++instead), a repeated matched key, and a packed float run whose length is not a
++multiple of 4. The last is checked on the length
 +as sent, before any clamp, so a ragged run that overruns gives PARSE and is
 +not clamped.
 +
