@@ -439,6 +439,46 @@ def errors_case():
     case.add(at_last_lane(six_byte_tag, km.varint(len(features_body)) + features_body), intended=dropped | km.FLAG_VARINT)
     good()
 
+    # Run a tag of continuing bytes into its level's end
+    # Five such bytes already make the tag too long, so the record drops with
+    # VARINT even though the level ends before the tag does. Four bytes only
+    # cross the end, which stays PARSE.
+    continuing = bytes([0x9F, 0x82, 0x92, 0xBA, 0x8D, 0xC4, 0xE6, 0xF3, 0xB9, 0xDC])
+
+    def at_level_end(level, run, beyond=b""):
+        if level == 0:
+            return km.length_field(1, run) + beyond
+        if level == 1:
+            return km.example(km.length_field(1, km.length_field(1, b"beta") + run) + beyond)
+        if level == 2:
+            feature_body = km.feature(km.LIST_INT64, km.int64_list(ints(2))) + run
+            return with_features(km.entry(b"beta", feature_body) + beyond)
+        if level == 3:
+            list_body = km.float_list(floats(2)) + run
+            return with_features(km.entry(b"alpha", km.feature(km.LIST_FLOAT, list_body) + beyond))
+        return with_features(alpha_entry()) + run
+
+    # End Features, an entry, a Feature, a FloatList and the payload with the run
+    # The byte beyond the level would end the tag, but the level has ended first.
+    for count in range(4, 11):
+        run = continuing[:count]
+        intended = dropped | (km.FLAG_PARSE if count == 4 else km.FLAG_VARINT)
+        for level in range(5):
+            case.add(at_level_end(level, run), intended=intended)
+        for level in range(4):
+            case.add(at_level_end(level, run, beyond=b"\x01"), intended=intended)
+        good()
+
+    # Start runs of five and nine bytes at every lane of a beat
+    for count in (5, 9):
+        for lane in range(16):
+            for pad in range(40):
+                prefix = km.length_field(15, bytes(pad)) if pad else b""
+                if (12 + len(prefix) + 2) % 16 == lane:
+                    break
+            case.add(prefix + at_level_end(0, continuing[:count]), intended=dropped | km.FLAG_VARINT)
+        good()
+
     # Combine errors, BEAT alone first, then framing flags over a walk error
     bad_walk = with_features(alpha_entry(), km.entry(b"gamma", km.feature(km.LIST_INT64, overlong)))
     both_crcs = {"header_crc": mask_wrong(bad_walk, header=True), "payload_crc": mask_wrong(bad_walk)}

@@ -123,7 +123,9 @@ module knysna_rp #(
   logic         enable;
   logic [10:0]  out_words;
   logic         fifo_empty;
+  logic         ingress_empty;
   logic         tokenizer_idle;
+  logic         record_waiting;
   logic         decode_empty;
   logic         fill_idle;
   logic         sweep_busy;
@@ -133,6 +135,11 @@ module knysna_rp #(
   logic         unmatched_any;
 
   assign parser_idle = tokenizer_idle & decode_empty & fill_idle;
+
+  // Count a waiting record as buffered
+  // A record held for ENABLE can sit wholly in the tokenizer's window, which the
+  // ingress FIFO does not see.
+  assign fifo_empty = ingress_empty & ~record_waiting;
   assign unmatched_any = unmatched_pulse | kind_mismatch_pulse;
 
   rp_ingress u_ingress (
@@ -153,7 +160,7 @@ module knysna_rp #(
     .beat_end    (beat_end),
     .beat_last   (beat_last),
     .beat_bad    (beat_bad),
-    .fifo_empty  (fifo_empty)
+    .fifo_empty  (ingress_empty)
   );
 
   rp_framing u_framing (
@@ -207,6 +214,7 @@ module knysna_rp #(
     .tok_index           (tok_index),
     .tok_summary         (tok_summary),
     .tokenizer_idle      (tokenizer_idle),
+    .record_waiting      (record_waiting),
     .kind_mismatch_pulse (kind_mismatch_pulse)
   );
 

@@ -48,6 +48,7 @@ module rp_tokenizer #(
 
   // Status
   output logic               tokenizer_idle,
+  output logic               record_waiting,
   output logic               kind_mismatch_pulse
 );
 
@@ -692,6 +693,7 @@ module rp_tokenizer #(
   logic       tag_missing;
   logic       tag_cross;
   logic       tag_long;
+  logic       tag_overlong;
   logic       tag_good;
   logic       field_good;
   logic [4:0] follow_need;
@@ -702,12 +704,17 @@ module rp_tokenizer #(
   logic       header_parse_error;
   logic [4:0] header_step;
 
-  // A header varint that meets the innermost end is a parse error, as in the model.
+  // A tag that meets the innermost end is a parse error, as in the model.
   assign tag_missing = (select_varint == 4'd0);
   assign tag_cross = tag_missing ? (limit < 5'd10) : ({1'b0, select_varint} > limit);
 
   // Tags of six bytes or more are treated as malformed varints.
   assign tag_long = ~tag_missing & (select_varint > 4'd5);
+
+  // Flag a tag whose first five bytes continue
+  // This is a VARINT error whenever those five bytes lie inside the level, even
+  // when the rest of the tag crosses the level's end.
+  assign tag_overlong = (tag_missing | tag_long) & (limit >= 5'd5);
   assign tag_good = ~tag_cross & ~tag_missing & ~tag_long;
   assign field_good = tag_good & ~wire_bad & ~field_zero;
 
@@ -717,10 +724,10 @@ module rp_tokenizer #(
   assign fixed_need = {1'b0, select_varint} + (wire_fixed64 ? 5'd8 : 5'd4);
   assign fixed_cross = (fixed_need > limit);
 
-  assign header_varint_error = (~tag_cross & (tag_missing | tag_long))
+  assign header_varint_error = tag_overlong
                              | (field_good & wire_varint & (select_length_bad | follow_cross))
                              | (field_good & wire_length & select_length_bad & ~follow_cross);
-  assign header_parse_error = tag_cross
+  assign header_parse_error = (tag_cross & ~tag_overlong)
                             | (tag_good & (wire_bad | field_zero))
                             | (field_good & wire_length & follow_cross)
                             | (field_good & (wire_fixed64 | wire_fixed32) & fixed_cross);
@@ -899,7 +906,6 @@ module rp_tokenizer #(
   logic       drain_shift;
   logic       drain_done;
   logic       window_shift;
-  logic       record_waiting;
   logic       record_start;
   logic       end_issue;
 

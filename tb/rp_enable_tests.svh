@@ -59,7 +59,9 @@
   endtask
 
   // Disable under traffic
-  task automatic disable_under_traffic(input int unknown_bytes);
+  // A record that waits for ENABLE waits in the ingress buffer, so
+  // STATUS.FIFO_EMPTY reads 0 while R3 waits, also when no R4 follows it.
+  task automatic disable_under_traffic(input int unknown_bytes, input int record_count);
     string names [5] = '{"aa", "bb", "aa", "bb", "aa"};
     int counts [5] = '{3, 2, 2, 1, 4};
     int first_offset [5] = '{FIRST_AA_OFFSET, FIRST_BB_OFFSET, FIRST_AA_OFFSET, FIRST_BB_OFFSET, FIRST_AA_OFFSET};
@@ -88,9 +90,9 @@
       payloads[record] = example_payload(unknown, entries);
       records[record] = framed_record(payloads[record]);
     end
-    $display("%t enable: field 9 of %0d bytes, records of %0d, %0d, %0d, %0d and %0d beats", $realtime,
-             unknown_bytes, record_beats(records[0]), record_beats(records[1]), record_beats(records[2]),
-             record_beats(records[3]), record_beats(records[4]));
+    $display("%t enable: field 9 of %0d bytes, records of %0d, %0d, %0d, %0d and %0d beats, R0 to R%0d sent",
+             $realtime, unknown_bytes, record_beats(records[0]), record_beats(records[1]), record_beats(records[2]),
+             record_beats(records[3]), record_beats(records[4]), record_count - 1);
 
     // Enable the first schema
     float_pair(FIRST_AA_OFFSET, FIRST_BB_OFFSET, placement);
@@ -100,8 +102,8 @@
     write_reg(REG_CONTROL, 1);
     u_sink.ready_percent = 0;
 
-    // Send five records back to back
-    for (int record = 0; record < 5; record++) begin
+    // Send the records back to back
+    for (int record = 0; record < record_count; record++) begin
       push_built_record(records[record]);
     end
     for (int record = 0; record < 3; record++) begin
@@ -129,13 +131,17 @@
     // Change the schema while R3 waits
     float_pair(SECOND_AA_OFFSET, SECOND_BB_OFFSET, placement);
     load_schema(placement, 0);
-    for (int record = 3; record < 5; record++) begin
+    for (int record = 3; record < record_count; record++) begin
       expect_floats(second_offset[record], values[record]);
       expect_kept(payloads[record].size(), 1);
     end
     write_reg(REG_CONTROL, 1);
     wait_streams(20000);
-    $display("%t enable: R3 and R4 parsed with the second schema", $realtime);
+    if (record_count == 5) begin
+      $display("%t enable: R3 and R4 parsed with the second schema", $realtime);
+    end else begin
+      $display("%t enable: R3 parsed with the second schema", $realtime);
+    end
   endtask
 
   // Disable in a cut record
@@ -167,12 +173,14 @@
     u_sink.ready_percent = 100;
     push_record_beats(open_record, 0, record_beats(open_record) - 2);
     wait (u_source.beat_queue.size() == 0);
+
+    // Check that the open record leaves the buffer empty
     repeat (40) @(posedge clk);
-    expect_reg(REG_STATUS, 32'b0001, 32'b0011);
+    expect_reg(REG_STATUS, 32'b1001, 32'b1111);
 
     // Disable the open record
     write_reg(REG_CONTROL, 0);
-    expect_reg(REG_STATUS, 32'b0001, 32'b0011);
+    expect_reg(REG_STATUS, 32'b1001, 32'b1111);
     $display("%t enable: ENABLE written 0 with the record open", $realtime);
 
     // Cut it with rec_start
@@ -181,8 +189,10 @@
     take_expected("the cut record's summary");
 
     // Check that the next record waits
+    // It waits in the ingress buffer, so STATUS.FIFO_EMPTY reads 0 although
+    // nothing was sent behind it.
     expect_quiet(QUIET_CYCLES, "the record after the cut");
-    expect_reg(REG_STATUS, 32'b0010, 32'b0111);
+    expect_reg(REG_STATUS, 32'b0010, 32'b1111);
 
     // Enable the first schema again
     float_pair(FIRST_AA_OFFSET, FIRST_BB_OFFSET, placement);
@@ -212,8 +222,11 @@
     // Vary the length of R2
     // Field 9 moves R3's first beat against the end of R2's walk.
     foreach (unknown_lengths[index]) begin
-      disable_under_traffic(unknown_lengths[index]);
+      disable_under_traffic(unknown_lengths[index], 5);
     end
+
+    // Leave R3 last, three beats long
+    disable_under_traffic(8, 4);
 
     // Cut an open record
     disable_in_cut_record();

@@ -197,7 +197,7 @@
    "spec": "doc/spec.rst",
 --- /dev/null
 +++ b/tb/rp_clamp_tests.svh
-@@ -0,0 +1,74 @@
+@@ -0,0 +1,105 @@
 +// Clamped run tests
 +
 +  // Flags of a clamped run ending in a long varint
@@ -223,6 +223,23 @@
 +    end
 +    entry = length_field(1, text_bytes(name));
 +    append_bytes(entry, length_field(2, length_field(3, list)));
++    return entry;
++  endfunction
++
++  // Build an int64 entry whose list is clamped to continuing bytes
++  // The Int64List's length of 200 overruns its Feature, so the list is
++  // clamped to the bytes of 0x80 that remain, all of them continuing bytes of one tag.
++  function automatic byte_string_t clamped_tag_entry(input string name, input int continuing);
++    byte_string_t feature;
++    byte_string_t entry;
++    feature.push_back(8'h1A);
++    feature.push_back(8'hC8);
++    feature.push_back(8'h01);
++    repeat (continuing) begin
++      feature.push_back(8'h80);
++    end
++    entry = length_field(1, text_bytes(name));
++    append_bytes(entry, length_field(2, feature));
 +    return entry;
 +  endfunction
 +
@@ -264,6 +281,20 @@
 +        short_varints = "1 short varint";
 +      end
 +      $display("%t clamp: ten continuing bytes at the clamped end after %s", $realtime, short_varints);
++      expect_dropped(LONG_VARINT_FLAGS, payload.size());
++      push_built_record(record);
++      wait_streams(20000);
++    end
++
++    // Send one record for each length of a tag that meets the clamped end
++    // A tag of five or more bytes drops the record with VARINT, and no word of
++    // the image comes out.
++    for (int continuing = 5; continuing <= 9; continuing++) begin
++      entries.delete();
++      entries.push_back(clamped_tag_entry("in", continuing));
++      payload = example_payload(prefix, entries);
++      record = framed_record(payload);
++      $display("%t clamp: tag of %0d continuing bytes at the clamped end", $realtime, continuing);
 +      expect_dropped(LONG_VARINT_FLAGS, payload.size());
 +      push_built_record(record);
 +      wait_streams(20000);

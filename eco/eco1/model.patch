@@ -191,7 +191,7 @@
          return RecordResult(flags | FLAG_DROPPED, length, [], 0, 0, walk)
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -455,23 +455,26 @@
+@@ -495,23 +495,26 @@
      good()
  
      # Overruns, including the positions that wrap at 2^24
@@ -224,7 +224,7 @@
      good()
  
      # Fill an entry with a value field that starts 2^18 + 32 bytes before the entry's end.
-@@ -619,11 +622,194 @@
+@@ -659,11 +662,232 @@
      return case
  
  
@@ -334,6 +334,12 @@
 +    run = over(1, km.packed_varints(ints(2)) + b"\xff" * 9, 3)
 +    add(with_features(km.entry(b"beta", km.feature(km.LIST_INT64, run))), truncated, [b"beta"])
 +
++    # Cut packed varints five to eight bytes into ten
++    # Unlike a tag, a value short of ten bytes is only cut at a clamped end.
++    for count in range(5, 9):
++        run = over(1, km.packed_varints(ints(2)) + b"\xff" * count, 3)
++        add(with_features(km.entry(b"beta", km.feature(km.LIST_INT64, run))), truncated, [b"beta"])
++
 +    # Cut an unpacked varint value, half a fixed32 and unknown varint and fixed64 fields
 +    list_body = km.int64_list([5, 7], False) + km.tag(1, km.WIRE_VARINT) + b"\x81\x82"
 +    add(with_features(km.entry(b"gamma", over(3, list_body, 3)), alpha(1)), truncated, [b"gamma"])
@@ -403,6 +409,38 @@
 +    add(over(1, km.features([beta(1)]) + km.tag(9, 3), 4), dropped | km.FLAG_PARSE | truncated)
 +    add(over(1, km.features([beta(1)]) + bytes([0x8A, 0x80, 0x80, 0x80, 0x80, 0x00]), 4), dropped | km.FLAG_VARINT | truncated)
 +    add(over(1, km.features([beta(1)]) + km.tag(9, km.WIRE_LENGTH) + b"\x80" * 10 + b"\x00", 4), dropped | km.FLAG_VARINT | truncated)
++
++    # End a clamped level with a tag of continuing bytes
++    # Five such bytes make the tag too long before the clamped end comes, so the
++    # record drops. Four bytes only reach that end, which cuts the tag.
++    def clamped_tag_levels(run):
++        extra = 200 - len(run)
++        feature_body = km.feature(km.LIST_INT64, km.int64_list(ints(2))) + run
++        return [
++            (over(1, km.features([beta(1)]) + run, extra), ()),
++            (km.example(over(1, km.length_field(1, b"beta") + run, extra)), ()),
++            (with_features(km.length_field(1, b"beta") + over(2, feature_body, extra)), [b"beta"]),
++            (with_features(km.entry(b"beta", over(3, run, extra))), [b"beta"]),
++            (with_features(km.entry(b"alpha", over(2, km.float_list(floats(2)) + run, extra))), [b"alpha"]),
++        ]
++
++    # Clamp Features, an entry, a Feature, an Int64List and a FloatList
++    for count in range(4, 10):
++        for payload, marked in clamped_tag_levels(b"\x80" * count):
++            if count == 4:
++                add(payload, truncated, marked)
++            else:
++                add(payload, dropped | km.FLAG_VARINT | truncated)
++
++    # Put the clamped end of the Int64List at every lane of a beat
++    for count in (5, 9):
++        for lane in range(16):
++            for pad in range(40):
++                prefix = km.length_field(15, bytes(pad)) if pad else b""
++                payload = prefix + with_features(km.entry(b"beta", over(3, b"\x80" * count, 200 - count)))
++                if (12 + len(payload) - 1) % 16 == lane:
++                    break
++            add(payload, dropped | km.FLAG_VARINT | truncated)
 +
 +    # Hide the clamp behind framing errors, which never report TRUNCATED
 +    payload = over(1, km.features([alpha(2)]), 5)

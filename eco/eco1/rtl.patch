@@ -1,6 +1,6 @@
 --- a/rtl/rp_tokenizer.sv
 +++ b/rtl/rp_tokenizer.sv
-@@ -250,6 +250,9 @@
+@@ -251,6 +251,9 @@
    logic [7:0][23:0]       level_remaining;
    logic [7:0][3:0]        level_kind;
    logic [7:0]             level_upper_zero;
@@ -10,7 +10,7 @@
    logic                   value_pending;
    logic                   value_emit;
    logic                   wait_match;
-@@ -268,7 +271,7 @@
+@@ -269,7 +272,7 @@
  
    // Errors found one cycle late
    logic                   defer_parse;
@@ -19,7 +19,7 @@
    logic                   defer_depth;
    logic                   defer_duplicate;
    logic                   defer_varint;
-@@ -286,7 +289,7 @@
+@@ -287,7 +290,7 @@
    // Record results
    logic                   flag_varint;
    logic                   flag_depth;
@@ -28,7 +28,7 @@
    logic                   flag_parse;
    logic                   flag_duplicate;
    logic [23:0]            payload_length;
-@@ -539,6 +542,7 @@
+@@ -540,6 +543,7 @@
    logic [3:0]       top_kind;
    logic             top_zero;
    logic             top_short;
@@ -36,7 +36,7 @@
    logic [4:0]       limit;
    logic [15:0]      limit_mask;
    logic [3:0]   select_varint;
-@@ -553,6 +557,7 @@
+@@ -554,6 +558,7 @@
  
    // Find the innermost level
    assign level_top = level_valid & ~{1'b0, level_valid[7:1]};
@@ -44,7 +44,7 @@
  
    // Precompute per-level compares
    for (genvar k = 0; k < 8; k++) begin : g_level
-@@ -684,7 +689,8 @@
+@@ -685,7 +690,8 @@
    assign length_value = select_length;
    assign length_big = select_length_big;
  
@@ -54,27 +54,28 @@
    assign parent_low = {1'b0, top_remaining[4:0]} - {2'b00, select_header};
    assign parent_after = {parent_low[5] ? top_upper_less : top_remaining[23:5], parent_low[4:0]};
  
-@@ -700,6 +706,7 @@
+@@ -702,6 +708,7 @@
    logic       fixed_cross;
    logic       header_varint_error;
    logic       header_parse_error;
 +  logic       header_cross;
    logic [4:0] header_step;
  
-   // A header varint that meets the innermost end is a parse error, as in the model.
-@@ -725,6 +732,11 @@
+   // A tag that meets the innermost end is a parse error, as in the model.
+@@ -732,6 +739,12 @@
                              | (field_good & wire_length & follow_cross)
                              | (field_good & (wire_fixed64 | wire_fixed32) & fixed_cross);
  
 +  // Find a header that crosses the innermost end
-+  assign header_cross = tag_cross
++  // An overlong tag stays a VARINT error, since its first five bytes lie inside.
++  assign header_cross = (tag_cross & ~tag_overlong)
 +                      | (field_good & (wire_varint | wire_length) & follow_cross)
 +                      | (field_good & (wire_fixed64 | wire_fixed32) & fixed_cross);
 +
    // Size the header step at every position
    // The step needs no limit, so it is found for all 32 positions from registers
    // and the cursor selects a finished result, which keeps the wire-type decode
-@@ -754,6 +766,8 @@
+@@ -761,6 +774,8 @@
    logic              group_fits;
    logic [4:0]        packed_step;
    logic              packed_error;
@@ -83,7 +84,7 @@
    logic              long_varint;
    logic [16:0][3:0]  aligned_count;
    logic [2:0]        group_size;
-@@ -765,15 +779,19 @@
+@@ -772,15 +787,19 @@
    assign aligned_last_end = select_last_end;
    assign packed_step = group_fits ? select_group_end : (top_short ? limit : aligned_last_end);
  
@@ -107,7 +108,7 @@
      end
    end
  
-@@ -803,11 +821,11 @@
+@@ -810,11 +829,11 @@
    assign op_value = value_pending;
    assign op_packed = ~value_pending & (top_kind == KIND_RUN_INT);
    assign op_run = ~value_pending & ~kind_message & (top_kind != KIND_RUN_INT);
@@ -121,7 +122,7 @@
                | ({5{op_packed}} & packed_step)
                | ({5{op_header}} & header_step);
  
-@@ -885,6 +903,7 @@
+@@ -892,6 +911,7 @@
    logic       op_varint_error;
    logic       op_parse_error;
    logic       walk_error;
@@ -129,7 +130,7 @@
    logic       op_go;
    logic [7:0] level_hit;
    logic [7:0] popped;
-@@ -905,18 +924,25 @@
+@@ -911,18 +931,25 @@
  
    assign out_free = ~tok_valid | tok_ready;
    assign length_stop = (closed_count != 2'd0) & closed_length_error[0];
@@ -159,7 +160,7 @@
    for (genvar k = 0; k < 8; k++) begin : g_pop
      assign level_hit[k] = level_valid[k] & level_upper_zero[k] & (level_remaining[k][4:0] == step);
    end
-@@ -1122,6 +1148,35 @@
+@@ -1128,6 +1155,35 @@
            level_upper_zero[k] <= level_less_zero[k];
          end
        end
@@ -195,7 +196,7 @@
      end
    end
  
-@@ -1294,9 +1349,12 @@
+@@ -1300,9 +1356,12 @@
      end
    end
  
@@ -208,7 +209,7 @@
      end
    end
  
-@@ -1325,24 +1383,38 @@
+@@ -1331,24 +1390,38 @@
  
    // Finish the push checks
    // The overrun compare runs in the cycle after the push, from registers, and its
@@ -253,7 +254,7 @@
        flag_parse <= flag_parse | (walk_error & op_parse_error) | defer_parse;
        flag_duplicate <= flag_duplicate | defer_duplicate;
      end
-@@ -1430,7 +1502,7 @@
+@@ -1436,7 +1509,7 @@
    assign record_flags[4] = beat_flag;
    assign record_flags[5] = flag_varint & walk_kept;
    assign record_flags[6] = flag_depth & walk_kept;
@@ -262,7 +263,7 @@
    assign record_flags[8] = flag_parse & walk_kept;
    assign record_flags[9] = flag_duplicate & walk_kept;
    assign record_flags[0] = |record_flags[9:1];
-@@ -1445,7 +1517,9 @@
+@@ -1451,7 +1524,9 @@
                      11'd0,
                      reported_length,
                      12'd0,
@@ -273,7 +274,7 @@
                      record_flags};
  
    // Register the outputs
-@@ -1458,6 +1532,8 @@
+@@ -1464,6 +1539,8 @@
    logic [2:0]       token_count;
    logic [LANES*4-1:0] token_start;
  
@@ -282,7 +283,7 @@
    assign emit_begin = op_header & list_begin;
    assign emit_float = (op_value & value_emit) | (op_run & (top_kind == KIND_RUN_FLOAT) & ~top_zero);
    assign emit_varint = (op_header & unpacked_int) | (op_packed & ~top_zero);
-@@ -1471,6 +1547,7 @@
+@@ -1477,6 +1554,7 @@
      token_start = '0;
      if (end_issue) begin
        token_op = OP_END;

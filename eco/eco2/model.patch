@@ -1,5 +1,5 @@
 diff --git a/model/generate_cases.py b/model/generate_cases.py
-index 4c4c039..a36de83 100644
+index 790d674..f578ecf 100644
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
 @@ -18,6 +18,11 @@ KIND_OTHER = 0
@@ -40,7 +40,7 @@ index 4c4c039..a36de83 100644
          image_words = sum(1 for summary, _ in stream if not summary)
          dropped = sum(1 for result in device.results if result.flags & km.FLAG_DROPPED)
          print(
-@@ -805,11 +817,73 @@ def clamp_case():
+@@ -883,11 +895,73 @@ def clamp_case():
      return case
  
  
