@@ -17,7 +17,8 @@ ECO_ROUTE_eco2 ?= incremental
 REPAIR_SETUP_MARGIN ?= 3
 REPAIR_HOLD_MARGIN ?= 5
 REPAIR_SETUP_ROUNDS ?= 4
-export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS
+REPAIR_NET_PINS ?= 32
+export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS REPAIR_NET_PINS
 ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Rules for one revision, given its name
@@ -102,13 +103,19 @@ build/$(1)/closure.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/clos
 
 # Repair what the round leaves on its extracted wires and route the change
 # Where the round leaves a setup or hold miss, cells on the failing paths take
-# stronger drives and the hold misses take delay cells. Only the nets that the
+# stronger drives and the hold misses take delay cells. The drives are chosen
+# in a session of their own, since the router destroys the wires of every net
+# that a trial touched. Only the nets that the
 # change frees are routed again, under repair/ with the fill in place, and a
 # closure round of its own takes the result to the final database. Otherwise
 # the closure database is final.
-build/$(1)/final.odb: flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl flow/route_incremental.tcl \
-  flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure.odb
+build/$(1)/final.odb: flow/route_trial.tcl flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl \
+  flow/route_incremental.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure.odb
 	rm -rf build/$(1)/repair build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v
+	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \
+	  $(ECO_OPENROAD) flow/route_trial.tcl 2>&1 \
+	  | tee build/$(1)/logs/route_trial.log | grep -E '^route_trial:|ERROR|^Error'
+	test -f build/$(1)/repair/sizes.txt
 	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) flow/route_repair.tcl 2>&1 \
 	  | tee build/$(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'

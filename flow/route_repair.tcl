@@ -9,6 +9,29 @@ set block [ord::get_db_block]
 set repair_dir $flow_dir/repair
 set reports $repair_dir/reports
 
+# Record every cell and the fill before the change
+set fill [record_fill]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation]]
+}
+
+# Apply the sizes that route_trial.tcl chose
+# They go in before the router starts its incremental mode, so that no net of
+# a rejected trial loses its wire.
+set sized 0
+set handle [open $repair_dir/sizes.txt]
+while {[gets $handle line] >= 0} {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "route_repair: cannot apply $line"
+  }
+  $inst swapMaster $master
+  incr sized
+}
+close $handle
+
 # Read the closure round's extracted wires
 # The round swapped Vt twins only, so the wires of droute.spef are still those
 # of this database.
@@ -23,11 +46,11 @@ set setup_margin $::env(REPAIR_SETUP_MARGIN)
 set hold_margin $::env(REPAIR_HOLD_MARGIN)
 set setup_start [worst max]
 set hold_start [worst min]
-puts [format "route_repair: setup %.1f ps and hold %.1f ps against margins of %s and %s ps" \
-  $setup_start $hold_start $setup_margin $hold_margin]
+puts [format "route_repair: %d sizes applied, setup %.1f ps and hold %.1f ps against margins of %s and %s ps" \
+  $sized $setup_start $hold_start $setup_margin $hold_margin]
 
 # Leave a database without a miss as it is
-if {$setup_start >= 0.0 && $hold_start >= 0.0} {
+if {!$sized && $setup_start >= 0.0 && $hold_start >= 0.0} {
   puts "route_repair: no setup or hold miss, database unchanged"
   write_db $flow_dir/final.odb
   write_def $flow_dir/final.def
@@ -35,12 +58,6 @@ if {$setup_start >= 0.0 && $hold_start >= 0.0} {
   exit
 }
 file mkdir $reports
-
-# Record every cell and the fill before the change
-set fill [record_fill]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation]]
-}
 puts "route_repair: [llength $fill] fill cells recorded"
 
 # Take the fill out and start the router's incremental mode
@@ -50,11 +67,10 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
 
-# Size the failing paths and delay the hold misses
-set sized [size_failing_paths route_repair $setup_margin $::env(REPAIR_SETUP_ROUNDS)]
+# Delay the hold misses
 set inserted [delay_hold_misses route_repair route_repair $setup_margin $hold_margin]
 puts [format "route_repair: %d cells sized, %d delay cells, setup %.1f ps, hold %.1f ps" \
-  [dict size $sized] $inserted [worst max] [worst min]]
+  $sized $inserted [worst max] [worst min]]
 
 # Legalize the new and resized cells only
 set changed {}

@@ -28,13 +28,30 @@ proc worst {delay} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
 }
 
+# Return whether a cell may take a new footprint
+# Its nets are routed again among kept wires. A cell on a clock net would lose
+# the tree's spacing rules, and a net of many pins did not route again in
+# run eco2-5, so cells on either stay as they are.
+proc sizing_allowed {inst max_pins} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $max_pins} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Size up cells along each failing setup path
 # A stronger drive changes the footprint, so the caller routes the cell's
 # nets again. Each trial is judged on the extracted wires and kept only where
 # the path's endpoint gains, the worst setup slack gets no worse, the cell
-# keeps 20 ps of hold slack and the worst hold slack gets no worse. Clock
-# tree cells stay as they are. Returns a dictionary of the sized cells.
-proc size_failing_paths {stage setup_margin rounds} {
+# keeps 20 ps of hold slack and the worst hold slack gets no worse. Returns a
+# dictionary of the sized cells.
+proc size_failing_paths {stage setup_margin rounds max_pins} {
   set sized {}
   for {set round 1} {$round <= $rounds && [worst max] < $setup_margin} {incr round} {
     set trials {}
@@ -56,8 +73,7 @@ proc size_failing_paths {stage setup_margin rounds} {
     foreach {cell_name trial} $trials {
       lassign $trial pin_name endpoint_name
       set inst [sta::sta_to_db_inst [get_cells $cell_name]]
-      set output_net [[$inst findITerm [lindex [split $pin_name /] end]] getNet]
-      if {$output_net eq "NULL" || [$output_net getSigType] eq "CLOCK"} {
+      if {![sizing_allowed $inst $max_pins]} {
         continue
       }
       set original [[$inst getMaster] getName]

@@ -595,6 +595,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco2-5.rst
+   * - eco2-6
+     - ECO 2 patch on ee8a093
+     - eco2-5's repair stage with the sizes chosen in a session of their own, 5 nets freed instead of 31, route stopped by the kernel in its first pass
+     - +6.1 (old wires)
+     -
+     - +7.9 (FF)
+     - 0
+     - not run
+     -
+     -
+     - eco2-6.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
