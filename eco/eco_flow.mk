@@ -19,6 +19,10 @@ REPAIR_HOLD_MARGIN ?= 5
 REPAIR_SETUP_ROUNDS ?= 4
 REPAIR_NET_PINS ?= 32
 export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS REPAIR_NET_PINS
+# Route the revisions in detail at 14 threads
+# Nothing else runs beside them. The router repeats exactly only at the same
+# count.
+ECO_DROUTE_THREADS ?= 14
 ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Rules for one revision, given its name
@@ -77,7 +81,7 @@ build/$(1)/route.odb: flow/eco.tcl flow/eco_cones.tcl flow/fill_restore.tcl flow
 # Route in detail and close with the base flow's own stages
 # A revision routed incrementally keeps its fill and the start's wires, and
 # only the nets without wires are routed, with the clock rules lifted.
-build/$(1)/droute.odb: private THREADS = $(DROUTE_THREADS)
+build/$(1)/droute.odb: private THREADS = $(ECO_DROUTE_THREADS)
 ifeq ($$(ECO_ROUTE_$(1)),incremental)
 build/$(1)/droute.odb: flow/route_incremental.tcl flow/platform.tcl build/$(1)/route.odb
 	FLOW_DIR=build/$(1) ROUTE_DIR=build/$(1) $$(RUN_OPENROAD) flow/route_incremental.tcl 2>&1 \
@@ -120,8 +124,8 @@ build/$(1)/final.odb: flow/route_trial.tcl flow/route_repair.tcl flow/route_sizi
 	  $(ECO_OPENROAD) flow/route_repair.tcl 2>&1 \
 	  | tee build/$(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'
 	if test -s build/$(1)/repair/route.odb; then \
-	  FLOW_DIR=build/$(1) THREADS=$(DROUTE_THREADS) timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash \
-	    -threads $(DROUTE_THREADS) -exit flow/route_incremental.tcl 2>&1 \
+	  FLOW_DIR=build/$(1) THREADS=$(ECO_DROUTE_THREADS) timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash \
+	    -threads $(ECO_DROUTE_THREADS) -exit flow/route_incremental.tcl 2>&1 \
 	    | tee build/$(1)/logs/route_incremental.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error' && \
 	  FLOW_DIR=build/$(1)/repair SDC_FILE=build/$(1)/src/$(SDC_FILE) CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
 	    CLOSURE_PATH_CELLS=100 CLOSURE_SETUP_ROUNDS=8 CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \

@@ -586,7 +586,15 @@ array set before_repair {}
 foreach inst [$block getInsts] {
   set before_repair([$inst getName]) [[$inst getMaster] getName]
 }
-repair_design
+
+# Repair slew with the route stage's margin when the wires are kept
+# That mode repairs on placement parasitics only. In run eco2-5 this repair
+# found 18 slew violations, and the routed revision had 290 pins over 300 ps.
+if {$routed && $route_mode eq "incremental"} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin 10
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 40 -verbose
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -max_passes 10 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
