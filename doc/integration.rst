@@ -212,7 +212,9 @@ periods. No revision needs ``scan_en`` held after a ``reg_clk`` edge.
      - 208.2
 
 ``make scan-en-report`` measures these times on the base's routed database,
-and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'.
+and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'. The
+runs named laid out the RTL of commit ee8a093. The current RTL has no
+layout yet, so its times may differ.
 ECO 2's times come from the database of its first closure round, since its
 repair route did not converge in run eco2-5. The repair sizes three cells on
 setup paths and routes 31 nets again, which these times do not include.
@@ -328,7 +330,8 @@ The ``scan_out`` pins have no arc, because they are held at 0 in this mode.
 Time scan shift from the netlist, the SPEF and the ``shift`` constraints.
 
 Each revision's models, written from the routed database of the run named,
-give these figures, rise and fall together. The output arrivals count from
+give these figures, rise and fall together. Those runs laid out the RTL of
+commit ee8a093, before the current RTL. The output arrivals count from
 the clock edge at ``clk`` into a 10 fF load.
 
 .. list-table::

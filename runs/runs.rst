@@ -595,6 +595,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco2-5.rst
+   * - signoff-13
+     - 3c65af4
+     - full base flow, stopped in detailed routing (3,004 violations after three passes), tokenizer mapped about 100 ps slower
+     - -228.6 (global route)
+     - -61,082.6
+     - +13.2 (FF)
+     - 0
+     - not run
+     - 11,864
+     - 81,169
+     - signoff-13.rst
    * - eco2-6
      - ECO 2 patch on ee8a093
      - eco2-5's repair stage with the sizes chosen in a session of their own, 5 nets freed instead of 31, route stopped by the kernel in its first pass
