@@ -82,34 +82,28 @@ module rp_tokenizer #(
   localparam logic [1:0] STATE_MATCH    = 2'd1;
   localparam logic [1:0] STATE_MISMATCH = 2'd2;
 
-  // Count terminators below each byte
-  function automatic logic [31:0][3:0] prefix_count(input logic [31:0] bits);
-    logic [6:0][2:0] quad;
-    logic [7:0][3:0] base;
-    logic [3:0]      pair_low;
-    logic [3:0]      pair_middle;
-    logic [3:0]      pair_high;
-    logic [3:0]      half;
-    for (int g = 0; g < 7; g++) begin
-      quad[g] = 3'(bits[4 * g]) + 3'(bits[4 * g + 1]) + 3'(bits[4 * g + 2]) + 3'(bits[4 * g + 3]);
+  // Mark the bytes that have a terminator below them
+  function automatic logic [15:0] terminator_below(input logic [15:0] bits);
+    for (int j = 0; j < 16; j++) begin
+      terminator_below[j] = |(bits & 16'((17'd1 << j) - 17'd1));
     end
-    pair_low = 4'(quad[0]) + 4'(quad[1]);
-    pair_middle = 4'(quad[2]) + 4'(quad[3]);
-    pair_high = 4'(quad[4]) + 4'(quad[5]);
-    half = pair_low + pair_middle;
-    base[0] = 4'd0;
-    base[1] = 4'(quad[0]);
-    base[2] = pair_low;
-    base[3] = pair_low + 4'(quad[2]);
-    base[4] = half;
-    base[5] = half + 4'(quad[4]);
-    base[6] = half + pair_high;
-    base[7] = half + pair_high + 4'(quad[6]);
-    for (int g = 0; g < 8; g++) begin
-      prefix_count[4 * g] = base[g];
-      prefix_count[4 * g + 1] = base[g] + 4'(bits[4 * g]);
-      prefix_count[4 * g + 2] = base[g] + 4'(bits[4 * g]) + 4'(bits[4 * g + 1]);
-      prefix_count[4 * g + 3] = base[g] + 4'(bits[4 * g]) + 4'(bits[4 * g + 1]) + 4'(bits[4 * g + 2]);
+  endfunction
+
+  // Find where LANES varints end
+  // Each round drops the lowest terminator, so the lowest one left is the
+  // LANES-th. OR trees keep the cone shallow, where a count of terminators
+  // compared at every byte came out 29 cells deep.
+  function automatic logic [4:0] group_end(input logic [15:0] bits);
+    logic [15:0] rest;
+    logic [15:0] lowest;
+    rest = bits;
+    for (int round = 1; round < LANES; round++) begin
+      rest = rest & terminator_below(rest);
+    end
+    lowest = rest & ~terminator_below(rest);
+    group_end = 5'd0;
+    for (int j = 0; j < 16; j++) begin
+      group_end = group_end | ({5{lowest[j]}} & 5'(j + 1));
     end
   endfunction
 
@@ -194,16 +188,6 @@ module rp_tokenizer #(
     start_edge = 4'd0;
     for (int j = 0; j < 15; j++) begin
       start_edge = start_edge | ({4{padded[j + 1] & ~padded[j]}} & 4'(j + 1));
-    end
-  endfunction
-
-  // Find a run's first hit
-  function automatic logic [4:0] run_edge(input logic [15:0] hits);
-    logic [16:0] padded;
-    padded = {hits, 1'b0};
-    run_edge = 5'd0;
-    for (int j = 0; j < 16; j++) begin
-      run_edge = run_edge | ({5{padded[j + 1] & ~padded[j]}} & 5'(j + 1));
     end
   endfunction
 
@@ -438,15 +422,12 @@ module rp_tokenizer #(
   logic [31:0]       decode_terminators;
   logic [19:1]       decode_zero;
   logic [20:0][3:0]  scan_length;
-  logic [31:0][3:0]  scan_count;
   logic [15:0][3:0]  follow_length;
   logic [15:0][3:0]  new_header;
   logic [15:0]       new_length_bad;
   logic [15:0]       new_high_zero;
   logic [15:0][4:0]  new_group_end;
   logic [15:0][4:0]  new_last_end;
-  logic [15:0][3:0]  group_target;
-  logic [15:0][15:0] group_hit;
   logic [255:0]      decode_bytes;
   logic [20:0][24:0] length_at;
   logic [15:0][23:0] new_length;
@@ -518,14 +499,8 @@ module rp_tokenizer #(
   end
 
   // Find where LANES varints end
-  assign scan_count = prefix_count(decode_terminators);
-
   for (genvar p = 0; p < 16; p++) begin : g_group
-    assign group_target[p] = scan_count[p] + 4'(LANES);
-    for (genvar j = 0; j < 16; j++) begin : g_hit
-      assign group_hit[p][j] = (scan_count[p + j + 1] == group_target[p]);
-    end
-    assign new_group_end[p] = run_edge(group_hit[p]);
+    assign new_group_end[p] = group_end(decode_terminators[p +: 16]);
     assign new_last_end[p] = last_end(decode_terminators[p +: 16]);
   end
 

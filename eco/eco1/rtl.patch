@@ -1,6 +1,6 @@
 --- a/rtl/rp_tokenizer.sv
 +++ b/rtl/rp_tokenizer.sv
-@@ -251,6 +251,9 @@
+@@ -235,6 +235,9 @@
    logic [7:0][23:0]       level_remaining;
    logic [7:0][3:0]        level_kind;
    logic [7:0]             level_upper_zero;
@@ -10,7 +10,7 @@
    logic                   value_pending;
    logic                   value_emit;
    logic                   wait_match;
-@@ -269,7 +272,7 @@
+@@ -253,7 +256,7 @@
  
    // Errors found one cycle late
    logic                   defer_parse;
@@ -19,7 +19,7 @@
    logic                   defer_depth;
    logic                   defer_duplicate;
    logic                   defer_varint;
-@@ -287,7 +290,7 @@
+@@ -271,7 +274,7 @@
    // Record results
    logic                   flag_varint;
    logic                   flag_depth;
@@ -28,7 +28,7 @@
    logic                   flag_parse;
    logic                   flag_duplicate;
    logic [23:0]            payload_length;
-@@ -540,6 +543,7 @@
+@@ -515,6 +518,7 @@
    logic [3:0]       top_kind;
    logic             top_zero;
    logic             top_short;
@@ -36,7 +36,7 @@
    logic [4:0]       limit;
    logic [15:0]      limit_mask;
    logic [3:0]   select_varint;
-@@ -554,6 +558,7 @@
+@@ -529,6 +533,7 @@
  
    // Find the innermost level
    assign level_top = level_valid & ~{1'b0, level_valid[7:1]};
@@ -44,7 +44,7 @@
  
    // Precompute per-level compares
    for (genvar k = 0; k < 8; k++) begin : g_level
-@@ -685,7 +690,8 @@
+@@ -660,7 +665,8 @@
    assign length_value = select_length;
    assign length_big = select_length_big;
  
@@ -54,7 +54,7 @@
    assign parent_low = {1'b0, top_remaining[4:0]} - {2'b00, select_header};
    assign parent_after = {parent_low[5] ? top_upper_less : top_remaining[23:5], parent_low[4:0]};
  
-@@ -702,6 +708,7 @@
+@@ -677,6 +683,7 @@
    logic       fixed_cross;
    logic       header_varint_error;
    logic       header_parse_error;
@@ -62,7 +62,7 @@
    logic [4:0] header_step;
  
    // A tag that meets the innermost end is a parse error, as in the model.
-@@ -732,6 +739,12 @@
+@@ -707,6 +714,12 @@
                              | (field_good & wire_length & follow_cross)
                              | (field_good & (wire_fixed64 | wire_fixed32) & fixed_cross);
  
@@ -75,7 +75,7 @@
    // Size the header step at every position
    // The step needs no limit, so it is found for all 32 positions from registers
    // and the cursor selects a finished result, which keeps the wire-type decode
-@@ -761,6 +774,8 @@
+@@ -736,6 +749,8 @@
    logic              group_fits;
    logic [4:0]        packed_step;
    logic              packed_error;
@@ -84,7 +84,7 @@
    logic              long_varint;
    logic [16:0][3:0]  aligned_count;
    logic [2:0]        group_size;
-@@ -772,15 +787,19 @@
+@@ -747,15 +762,19 @@
    assign aligned_last_end = select_last_end;
    assign packed_step = group_fits ? select_group_end : (top_short ? limit : aligned_last_end);
  
@@ -108,7 +108,7 @@
      end
    end
  
-@@ -810,11 +829,11 @@
+@@ -785,11 +804,11 @@
    assign op_value = value_pending;
    assign op_packed = ~value_pending & (top_kind == KIND_RUN_INT);
    assign op_run = ~value_pending & ~kind_message & (top_kind != KIND_RUN_INT);
@@ -122,7 +122,7 @@
                | ({5{op_packed}} & packed_step)
                | ({5{op_header}} & header_step);
  
-@@ -892,6 +911,7 @@
+@@ -867,6 +886,7 @@
    logic       op_varint_error;
    logic       op_parse_error;
    logic       walk_error;
@@ -130,7 +130,7 @@
    logic       op_go;
    logic [7:0] level_hit;
    logic [7:0] popped;
-@@ -911,18 +931,25 @@
+@@ -886,18 +906,25 @@
  
    assign out_free = ~tok_valid | tok_ready;
    assign length_stop = (closed_count != 2'd0) & closed_length_error[0];
@@ -160,7 +160,7 @@
    for (genvar k = 0; k < 8; k++) begin : g_pop
      assign level_hit[k] = level_valid[k] & level_upper_zero[k] & (level_remaining[k][4:0] == step);
    end
-@@ -1128,6 +1155,35 @@
+@@ -1103,6 +1130,35 @@
            level_upper_zero[k] <= level_less_zero[k];
          end
        end
@@ -196,7 +196,7 @@
      end
    end
  
-@@ -1300,9 +1356,12 @@
+@@ -1275,9 +1331,12 @@
      end
    end
  
@@ -209,7 +209,7 @@
      end
    end
  
-@@ -1331,24 +1390,38 @@
+@@ -1306,24 +1365,38 @@
  
    // Finish the push checks
    // The overrun compare runs in the cycle after the push, from registers, and its
@@ -254,7 +254,7 @@
        flag_parse <= flag_parse | (walk_error & op_parse_error) | defer_parse;
        flag_duplicate <= flag_duplicate | defer_duplicate;
      end
-@@ -1436,7 +1509,7 @@
+@@ -1411,7 +1484,7 @@
    assign record_flags[4] = beat_flag;
    assign record_flags[5] = flag_varint & walk_kept;
    assign record_flags[6] = flag_depth & walk_kept;
@@ -263,7 +263,7 @@
    assign record_flags[8] = flag_parse & walk_kept;
    assign record_flags[9] = flag_duplicate & walk_kept;
    assign record_flags[0] = |record_flags[9:1];
-@@ -1451,7 +1524,9 @@
+@@ -1426,7 +1499,9 @@
                      11'd0,
                      reported_length,
                      12'd0,
@@ -274,7 +274,7 @@
                      record_flags};
  
    // Register the outputs
-@@ -1464,6 +1539,8 @@
+@@ -1439,6 +1514,8 @@
    logic [2:0]       token_count;
    logic [LANES*4-1:0] token_start;
  
@@ -283,7 +283,7 @@
    assign emit_begin = op_header & list_begin;
    assign emit_float = (op_value & value_emit) | (op_run & (top_kind == KIND_RUN_FLOAT) & ~top_zero);
    assign emit_varint = (op_header & unpacked_int) | (op_packed & ~top_zero);
-@@ -1477,6 +1554,7 @@
+@@ -1452,6 +1529,7 @@
      token_start = '0;
      if (end_issue) begin
        token_op = OP_END;

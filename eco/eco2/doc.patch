@@ -2,7 +2,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 index 0b54e5e..58d372d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -673,10 +673,10 @@ Register map
+@@ -673,10 +673,10 @@
       - {16'h4B52, 8'h01, 8'(``LANES``)}, 0x4B520102 with two lanes
     * - 0x006
       - UNMATCHED_COUNT
@@ -16,7 +16,7 @@ index 0b54e5e..58d372d 100644
     * - 0x080 + 2\ *r*
       - MATRIX row *r* low
       - RW*
-@@ -721,6 +721,8 @@ Access rules
+@@ -721,6 +721,8 @@
  
  * Reads of every listed address are always allowed.
  * A write to a read-only register answers ``reg_err`` and has no effect.
@@ -25,7 +25,7 @@ index 0b54e5e..58d372d 100644
  * RW* registers accept writes only while CONTROL.ENABLE is 0 and STATUS.IDLE
    is 1. Otherwise the write answers ``reg_err`` and has no effect.
  * A write that answers ``reg_err`` has no effect, with the one exception given
-@@ -764,6 +766,52 @@ Status
+@@ -764,6 +766,52 @@
       - FIFO_EMPTY
       - The ingress buffer holds no beat.
  
@@ -78,7 +78,7 @@ index 0b54e5e..58d372d 100644
  Enable and disable
  ------------------
  
-@@ -870,10 +918,13 @@ Where requests meet
+@@ -870,10 +918,13 @@
       - ``reg_err``, no effect
     * - CONTROL written during a record
       - Takes effect at the next record start
@@ -93,7 +93,7 @@ index 0b54e5e..58d372d 100644
     * - Table read while records are parsed
       - Waits for a cycle in which the matcher does not use the table
     * - Table or matrix write against the matcher
-@@ -1049,7 +1100,6 @@ ECO 1 (overrun clamp)
+@@ -1050,7 +1101,6 @@
    the clamped end is discarded and the walk resumes at that end.
  
  ECO 2 (unmatched count)
