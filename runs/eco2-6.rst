@@ -4,9 +4,8 @@ Run eco2-6: eco2-5's repair stage with the sizes chosen apart
 
 This run repeated the repair stage of run eco2-5 on that run's closure
 database, kept from that session, with the flow of this revision. It looked for why the repair route of eco2-5
-stood at 283 violations, and it tried the change below. It was stopped by
-the kernel before its route ended, so it shows the cause and not yet the
-cure.
+stood at 283 violations, and it tried the change below. Its repair route came to 13 violations where eco2-5's stood at 283, and
+stood there, so it shows the cause and only part of the cure.
 
 Cause
 =====
@@ -75,16 +74,42 @@ The repair session then destroyed the wires of 5 nets, and its database had
      - the same
    * - Second route attempt
      - 713 violations after the first pass, then 283 for 60 passes
-     - 31 violations at 50% of the first pass when stopped
+     - 40 after the first pass, then 13 for 61 passes
+   * - First violation round
+     - 283, the same report
+     - 13, the same nets
+
+Route
+=====
+
+The first run of the incremental route ran at 4 threads beside the base's
+placement and clock tree. The kernel killed it at 50% of its second
+attempt's first pass, when the base's detailed route began beside it. The
+stage was run again alone at 14 threads. Its first attempt again stopped on
+DRT-1231 at the same pin as in eco2-5, a pin of an untouched scan enable
+net, and the stage destroyed that net's wire and started again. The second
+attempt fell to 13 violations in three passes and stood there for the rest
+of its 64, 2,339 s after the stage began::
+
+  [INFO DRT-0199]   Number of violations = 40.
+  [INFO DRT-0199]   Number of violations = 16.
+  [INFO DRT-0199]   Number of violations = 13.
+  route_incremental: 13 router violations
+  route_incremental: violation round 1 freed 7 nets
+  route_incremental: 13 router violations after round 1
+
+Twelve of the 13 are shorts, cut spacing and end-of-line keep-outs of
+``eco2_net_262052_Y``, the input net of ``u_scatter.eco2_cell_7805``, which
+the trial sized from BUFx2 to BUFx6f, eight of them against the kept net
+``net10915``. The first violation round routed the 7 nets named again and
+came back to the same 13. The second round was stopped by hand.
 
 What failed or went unchecked
 =============================
 
-The incremental route ran at 4 threads beside the base's placement and
-clock tree. Its first attempt stopped on DRT-1231 at the same pin as in
-eco2-5, a pin of an untouched scan enable net, and the stage destroyed that
-net's wire and started again. The second attempt used 35 GB, and the kernel
-killed it when the base's detailed route began, at 50% of its first pass.
-No route of this stage ended, so no violation count, closure round or
-sign-off stands for it. ECO 2 is laid out again on the new ECO 1, where the
-changed stage runs as ``make eco2-final`` builds it.
+The repair route still does not converge, though it ends 270 violations
+closer than in eco2-5. The sizes are now chosen without destroying other
+wires, but a cell that grows in place among kept wires can leave its own
+pins without access. No closure round or sign-off ran on this stage. ECO 2
+is laid out again on the new ECO 1, where the changed stage runs as ``make
+eco2-final`` builds it.

@@ -606,9 +606,20 @@ placement, and the sign-off command's figure for the routed runs.
      - 11,864
      - 81,169
      - signoff-13.rst
+   * - place-9
+     - commit with the packed group end decoded by OR trees
+     - placement
+     - +16.6
+     - 0.0
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - place-9.rst
    * - eco2-6
      - ECO 2 patch on ee8a093
-     - eco2-5's repair stage with the sizes chosen in a session of their own, 5 nets freed instead of 31, route stopped by the kernel in its first pass
+     - eco2-5's repair stage with the sizes chosen in a session of their own, 5 nets freed instead of 31, repair route stood at 13 violations around one resized buffer
      - +6.1 (old wires)
      -
      - +7.9 (FF)

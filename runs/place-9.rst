@@ -1,0 +1,67 @@
+=======================================================
+Run place-9: the packed group end decoded with OR trees
+=======================================================
+
+This run placed the RTL of the commit that decodes ``position_group_end``
+with OR trees, with the flow of commit d3b582a, from synthesis to the placed
+database. It judged that change at placement, after run signoff-13 had
+stopped on the old decode.
+
+Cause and fix
+=============
+
+In signoff-13 the worst placed path ran 29 cells from
+``decode_terminators`` to ``position_group_end`` and missed by 163.6 ps.
+The old decode counted the terminators below every byte with one prefix
+adder, compared that count at 256 byte positions with the count at the
+group's start plus ``LANES``, and took the first hit. A trial with the
+placement's setup repair at 100 passes did not move it above -166.4 ps.
+
+The new decode works on each position's 16-byte window alone. It drops the
+lowest terminator ``LANES`` minus one times, with a mask of the bytes that
+have a terminator below them, and encodes the lowest one left. Both steps
+are OR trees. A scratch Icarus run compared the old and new functions for
+``LANES`` 2 to 6 over every 16-bit window and random 32-bit vectors at all
+16 positions and found no mismatch. The bench passed on all three revisions.
+
+Results
+=======
+
+::
+
+  place: wrote build/base/place.odb after 1097 s
+  worst setup slack 16.6 ps, total negative slack 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-12
+     - signoff-13
+     - place-9
+   * - Setup WNS at placement, SS (ps)
+     - +5.5
+     - -163.6
+     - +16.6
+   * - TNS at placement (ps)
+     - 0.0
+     - -58,568.9
+     - 0.0
+   * - Tokenizer cells after synthesis
+     - 26,635
+     - 26,584
+     - 25,423
+   * - Placement time at 8 threads (s)
+     - 1,233
+     - 1,182
+     - 1,097
+
+What failed or went unchecked
+=============================
+
+The run stopped at placement by design. The clock tree and global route of
+the same database were started from it at the end of this revision, and the
+layout, the sign-off and the ECO revisions on this RTL are still to be run.
+The equivalence check of the two decodes was a scratch file and is not in
+the tree. Coverage and mutants of the new RTL ran only in the CI run of
+this revision.
