@@ -3,8 +3,8 @@ Run place-9: the packed group end decoded with OR trees
 =======================================================
 
 This run placed the RTL of the commit that decodes ``position_group_end``
-with OR trees, with the flow of commit d3b582a, from synthesis to the placed
-database. It judged that change at placement, after run signoff-13 had
+with OR trees, with the flow of commit d3b582a, from synthesis to the global
+route. It judged that change at placement, after run signoff-13 had
 stopped on the old decode.
 
 Cause and fix
@@ -56,12 +56,38 @@ Results
      - 1,182
      - 1,097
 
+``runs/place-9.png`` shows the placed cells, written by
+``flow/layout_image.py`` from this run's ``place.def``.
+
+.. image:: place-9.png
+   :width: 600
+   :alt: placed cells of run place-9
+
+Clock tree and global route
+===========================
+
+The placed database was then taken through the clock tree and global
+routing stages with the committed flow, as ``make route`` builds them::
+
+  cts: wrote build/base/cts.odb
+  worst slack max 5.7
+  worst slack min 10.6
+  route: before repair
+  worst slack max -59.0
+  worst slack min 8.4
+  route: wrote build/base/route.odb after 672 s
+  worst slack max 5.2
+  worst slack min 11.8
+
+The global route had no overflow and used 20.65% of the tracks. signoff-12
+read +4.5 ps after its clock tree and +2.1 ps after its global route, with
+hold at +12.2 and +7.2 ps.
+
 What failed or went unchecked
 =============================
 
-The run stopped at placement by design. The clock tree and global route of
-the same database were started from it at the end of this revision, and the
-layout, the sign-off and the ECO revisions on this RTL are still to be run.
+Detailed routing, the closure round, the sign-off and the ECO revisions on
+this RTL are still to be run.
 The equivalence check of the two decodes was a scratch file and is not in
 the tree. Coverage and mutants of the new RTL ran only in the CI run of
 this revision.

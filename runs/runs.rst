@@ -607,12 +607,12 @@ placement, and the sign-off command's figure for the routed runs.
      - 81,169
      - signoff-13.rst
    * - place-9
-     - commit with the packed group end decoded by OR trees
-     - placement
-     - +16.6
+     - 9e4532e
+     - placement +16.6 ps, clock tree +5.7 ps, global route
+     - +5.2
      - 0.0
-     - not read
-     - not run
+     - +11.8 (FF)
+     - 0
      - not run
      - not read
      - not read
