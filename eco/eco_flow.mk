@@ -83,7 +83,7 @@ build/$(1)/route.odb: flow/eco.tcl flow/eco_cones.tcl flow/fill_restore.tcl flow
 # only the nets without wires are routed, with the clock rules lifted.
 build/$(1)/droute.odb: private THREADS = $(ECO_DROUTE_THREADS)
 ifeq ($$(ECO_ROUTE_$(1)),incremental)
-build/$(1)/droute.odb: flow/route_incremental.tcl flow/platform.tcl build/$(1)/route.odb
+build/$(1)/droute.odb: flow/route_incremental.tcl flow/route_window.tcl flow/platform.tcl build/$(1)/route.odb
 	FLOW_DIR=build/$(1) ROUTE_DIR=build/$(1) $$(RUN_OPENROAD) flow/route_incremental.tcl 2>&1 \
 	  | tee build/$(1)/logs/droute.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error'
 else
@@ -110,11 +110,12 @@ build/$(1)/closure.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/clos
 # stronger drives and the hold misses take delay cells. The drives are chosen
 # in a session of their own, since the router destroys the wires of every net
 # that a trial touched. Only the nets that the
-# change frees are routed again, under repair/ with the fill in place, and a
+# change frees and the nets that pass near their pins are routed again, under
+# repair/ with the fill in place, and a
 # closure round of its own takes the result to the final database. Otherwise
 # the closure database is final.
 build/$(1)/final.odb: flow/route_trial.tcl flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl \
-  flow/route_incremental.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure.odb
+  flow/route_window.tcl flow/route_incremental.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure.odb
 	rm -rf build/$(1)/repair build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v
 	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \
 	  $(ECO_OPENROAD) flow/route_trial.tcl 2>&1 \

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] route_sizing.tcl]
 source [file join [file dirname [info script]] fill_restore.tcl]
+source [file join [file dirname [info script]] route_window.tcl]
 set start_time [clock seconds]
 load_design $flow_dir/closure.odb
 set block [ord::get_db_block]
@@ -123,6 +124,20 @@ foreach net [dict values $nets] {
   }
 }
 puts "route_repair: wires of $destroyed of [dict size $nets] nets destroyed"
+
+# Free the kept wires around the pins of those nets
+# In run eco2-6 the driver of a freed net sat among the kept wires of clean
+# nets, and the router stopped at 13 violations there. A window of 0.25 um
+# around each cell on a freed net gives the router room at every pin.
+set pin_boxes {}
+foreach net [dict values $nets] {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set neighbours [free_nets_near $block $pin_boxes 0.25 $::env(REPAIR_NET_PINS)]
+puts "route_repair: wires of [llength $neighbours] neighbouring nets destroyed"
 global_route -end_incremental
 
 # Route the freed nets globally
