@@ -628,6 +628,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco2-6.rst
+   * - signoff-14
+     - 9e4532e
+     - place-9's global route routed in detail (0 violations after 8 passes), closure round, sign-off run, SIGNOFF PASS
+     - +3.2
+     - 0.0
+     - +3.4 (FF)
+     - 0
+     - pass
+     - 12,445.6
+     - 85,596
+     - signoff-14.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
