@@ -160,13 +160,13 @@ clock.
      - Bounded to 941.1 ps of wire, no hold check
      - As in ``func``
    * - ``scan_en``
-     - Held at 0, no timing check. A change must settle 3.49 ns before the
-       next ``clk`` edge and 1.62 ns before the next ``reg_clk`` edge, and
-       must not come within 295 ps after a ``clk`` edge
+     - Held at 0, no timing check. A change must settle 3.56 ns before the
+       next ``clk`` edge and 1.87 ns before the next ``reg_clk`` edge, and
+       must not come within 285 ps after a ``clk`` edge
      - Held at 1, with the same settle and hold times
 
-The ``scan_en`` times in the table are the longest of the three revisions,
-all at SS. The table below gives each revision's own times, counted from the
+The ``scan_en`` times in the table are the longest of the base and ECO 1,
+all at SS, rounded up. The table below gives each revision's own times, counted from the
 clock edge at the block's pin and with the specification's uncertainty.
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree
 built for slew alone, which is why it settles in more than three ``clk``
@@ -180,44 +180,30 @@ periods. No revision needs ``scan_en`` held after a ``reg_clk`` edge.
      - Settle before ``clk`` (ps)
      - Settle before ``reg_clk`` (ps)
      - Hold after ``clk`` (ps)
-   * - Base, signoff-12
+   * - Base, signoff-14
      - SS
-     - 3,445.6
-     - 1,588.6
-     - 268.9
-   * - Base, signoff-12
+     - 3,496.7
+     - 1,819.6
+     - 284.5
+   * - Base, signoff-14
      - FF
-     - 2,175.8
-     - 960.5
-     - 180.0
-   * - ECO 1, eco1-10
+     - 2,045.1
+     - 1,083.2
+     - 191.8
+   * - ECO 1, eco1-11
      - SS
-     - 3,493.7
-     - 1,622.3
-     - 279.1
-   * - ECO 1, eco1-10
+     - 3,555.8
+     - 1,860.7
+     - 268.2
+   * - ECO 1, eco1-11
      - FF
-     - 2,179.4
-     - 949.3
-     - 201.4
-   * - ECO 2, eco2-5, closure database
-     - SS
-     - 3,464.1
-     - 1,603.7
-     - 294.8
-   * - ECO 2, eco2-5, closure database
-     - FF
-     - 2,152.8
-     - 943.2
-     - 208.2
+     - 2,086.6
+     - 1,110.8
+     - 184.2
 
 ``make scan-en-report`` measures these times on the base's routed database,
-and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'. The
-runs named laid out the RTL of commit ee8a093. The current RTL has no
-layout yet, so its times may differ.
-ECO 2's times come from the database of its first closure round, since its
-repair route did not converge in run eco2-5. The repair sizes three cells on
-setup paths and routes 31 nets again, which these times do not include.
+and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'. ECO 2
+has no routed final database of the current RTL, so its times are not given.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_L`` drives each input
 and that each output drives 10 fF. The ``scan_out`` pins are held at 0 in
@@ -330,43 +316,42 @@ The ``scan_out`` pins have no arc, because they are held at 0 in this mode.
 Time scan shift from the netlist, the SPEF and the ``shift`` constraints.
 
 Each revision's models, written from the routed database of the run named,
-give these figures, rise and fall together. Those runs laid out the RTL of
-commit ee8a093, before the current RTL. The output arrivals count from
+give these figures, rise and fall together. The output arrivals count from
 the clock edge at ``clk`` into a 10 fF load.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (ps)
-     - Base, signoff-12
-     - ECO 1, eco1-10
+     - Base, signoff-14
+     - ECO 1, eco1-11
    * - ``clk`` insertion at SS, clock tree path minimum to maximum
-     - 246 to 358
-     - 247 to 359
+     - 213 to 334
+     - 216 to 337
    * - ``clk`` insertion at FF
-     - 173 to 251
-     - 174 to 251
+     - 148 to 240
+     - 149 to 244
    * - ``reg_clk`` insertion at SS
-     - 87 to 115
-     - 87 to 115
+     - 77 to 105
+     - 78 to 105
    * - ``reg_clk`` insertion at FF
-     - 60 to 74
-     - 60 to 75
+     - 55 to 70
+     - 56 to 70
    * - Latest functional output at SS
-     - 746.5 (``feat_valid``)
-     - 728.8 (``rec_ready``)
+     - 686.3 (``feat_valid``)
+     - 684.4 (``feat_valid``)
    * - Latest functional output at FF
-     - 457.7 (``rec_ready``)
-     - 464.1 (``rec_ready``)
+     - 431.1 (``feat_valid``)
+     - 430.0 (``feat_valid``)
    * - Earliest functional output at SS
-     - 363.4 (``feat_data[100]``)
-     - 357.8 (``feat_data[100]``)
+     - 335.1 (``feat_data[58]``)
+     - 337.4 (``feat_data[57]``)
    * - Earliest functional output at FF
-     - 238.8 (``feat_data[100]``)
-     - 232.7 (``feat_data[96]``)
+     - 216.6 (``feat_data[60]``)
+     - 217.9 (``feat_data[60]``)
 
 ``make handoff-eco1`` and ``make handoff-eco2`` write the ECO revisions'
-models. ECO 2 has no routed final database yet (run eco2-5), so its models
+models. ECO 2 has no routed final database of the current RTL, so its models
 are not given here.
 
 The models are written from the functional constraints with no driving cell
@@ -473,9 +458,11 @@ that it chose on the revision's database, the one nearest the mean clock
 arrival at SS and FF. The copies set the clocks propagated, as that
 procedure does once the tree is built. ``clk`` and ``reg_clk`` get no driving
 cell, as in the models. Read in OpenROAD without the kit's procedure, with
-the SPEF at both corners, the base revision's functional copy from run
-signoff-12 gave the same worst setup and hold slacks as the original,
-+6.6 ps and +5.2 ps.
+the hand-off SPEF at both corners, the functional copies gave the same worst
+setup and hold slacks as the original constraints in the hand-off session.
+They were +3.9 ps and +7.0 ps for the base of run signoff-14, and +6.9 ps
+and +8.0 ps for ECO 1 of run eco1-11. These come from OpenROAD's extraction
+and differ from the sign-off figures by a few picoseconds.
 
 Checks
 ------

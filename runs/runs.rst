@@ -639,6 +639,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,445.6
      - 85,596
      - signoff-14.rst
+   * - eco1-11
+     - ECO 1 patch on 9e4532e
+     - ECO stage on signoff-14's base with a full new route, detailed route (0 violations after 7 passes), closure round, sign-off run, SIGNOFF PASS
+     - +6.9
+     - 0.0
+     - +5.3 (FF)
+     - 0
+     - pass
+     - 12,560.3
+     - 86,668
+     - eco1-11.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two

@@ -24,20 +24,20 @@ knysna_rp-eco1,bench_float_list_bytes_per_cycle,16
 knysna_rp-eco1,bench_int64_values_per_lane_cycle,1
 knysna_rp-eco1,bench_stream_end_ns,69339
 knysna_rp-eco1,bench_stream_start_ns,9400
-knysna_rp-eco1,cell_area_um2,12646.9
+knysna_rp-eco1,cell_area_um2,12560.3
 knysna_rp-eco1,core_area_um2,72669.6
 knysna_rp-eco1,die_area_um2,75163.4
 knysna_rp-eco1,excepted_endpoints,282
 knysna_rp-eco1,exceptions,13
-knysna_rp-eco1,hold_slack_ns,0.006292
+knysna_rp-eco1,hold_slack_ns,0.00533
 knysna_rp-eco1,max_delays_ns,10.9411
-knysna_rp-eco1,moved_pct,0.0720453
+knysna_rp-eco1,moved_pct,0.040384
 knysna_rp-eco1,period_ns,0.9411
-knysna_rp-eco1,power_mw,105.916
-knysna_rp-eco1,setup_slack_ns,0.00174
-knysna_rp-eco1,synth_cells,79648
+knysna_rp-eco1,power_mw,104.316
+knysna_rp-eco1,setup_slack_ns,0.006946
+knysna_rp-eco1,synth_cells,78867
 knysna_rp-eco1,timed_endpoints,53368
-knysna_rp-eco1,wire_length_um,824276
+knysna_rp-eco1,wire_length_um,820204
 knysna_rp-eco2,bench_cycles,73898
 knysna_rp-eco2,bench_float_bytes_per_cycle,15.721
 knysna_rp-eco2,bench_float_list_bytes_per_cycle,16
