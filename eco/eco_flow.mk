@@ -83,7 +83,7 @@ build/$(1)/route.odb: flow/eco.tcl flow/eco_cones.tcl flow/fill_restore.tcl flow
 # only the nets without wires are routed, with the clock rules lifted.
 build/$(1)/droute.odb: private THREADS = $(ECO_DROUTE_THREADS)
 ifeq ($$(ECO_ROUTE_$(1)),incremental)
-build/$(1)/droute.odb: flow/route_incremental.tcl flow/route_window.tcl flow/platform.tcl build/$(1)/route.odb
+build/$(1)/droute.odb: flow/route_incremental.tcl flow/platform.tcl build/$(1)/route.odb
 	FLOW_DIR=build/$(1) ROUTE_DIR=build/$(1) $$(RUN_OPENROAD) flow/route_incremental.tcl 2>&1 \
 	  | tee build/$(1)/logs/droute.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error'
 else

@@ -1,7 +1,6 @@
 # Knysna-RP incremental detailed routing of a repaired revision
 
 source [file join [file dirname [info script]] platform.tcl]
-source [file join [file dirname [info script]] route_window.tcl]
 set start_time [clock seconds]
 
 # Route the repair stage's folder unless told otherwise
@@ -77,8 +76,6 @@ proc read_violations {} {
   set handle [open $reports/droute_drc.rpt]
   set violations 0
   set nets {}
-  set boxes {}
-  set units [$block getDbUnitsPerMicron]
   while {[gets $handle line] >= 0} {
     set line [string trim $line]
     if {[string match "violation type:*" $line]} {
@@ -89,28 +86,19 @@ proc read_violations {} {
         dict set nets [string range $source 4 end] 1
       }
     }
-    if {[string match "bbox =*" $line]} {
-      if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        error "route_incremental: cannot read the violation box in '$line'"
-      }
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
-    }
   }
   close $handle
-  if {[llength $boxes] != $violations} {
-    error "route_incremental: $violations violations but [llength $boxes] boxes in the report"
-  }
-  return [list $violations [dict keys $nets] $boxes]
+  return [list $violations [dict keys $nets]]
 }
-lassign [read_violations] violations violation_nets violation_boxes
+lassign [read_violations] violations violation_nets
 puts "route_incremental: $violations router violations"
 
 # Route the nets of violations the router left again from nothing
 # Shorts on M2 and M3 stood unchanged from the eighth pass on in ECO 1's
 # route (runs/eco1-8.rst). With those nets' wires destroyed the router
-# routes them again around the kept wires. In run eco2-6 that alone came back
-# to the same 13 violations, so the clean nets within 1 um of each violation
-# are routed again as well.
+# routes them again around the kept wires. Freeing the clean nets within 1 um
+# of each violation as well made a crowded region worse, 955 violations
+# becoming 2,109 (runs/eco2-7.rst).
 for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set freed 0
   foreach name $violation_nets {
@@ -126,10 +114,9 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
       incr freed
     }
   }
-  set neighbours [free_nets_near $block $violation_boxes 1.0 $::env(REPAIR_NET_PINS)]
-  puts "route_incremental: violation round $round freed $freed nets and [llength $neighbours] within 1 um"
+  puts "route_incremental: violation round $round freed $freed nets"
   route_unrouted_nets
-  lassign [read_violations] violations violation_nets violation_boxes
+  lassign [read_violations] violations violation_nets
   puts "route_incremental: $violations router violations after round $round"
 }
 

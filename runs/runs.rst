@@ -650,6 +650,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,560.3
      - 86,668
      - eco1-11.rst
+   * - eco2-7
+     - ECO 2 patch on 9e4532e
+     - ECO stage on eco1-11 with the start's wires kept, detailed route of the changed nets stood at 955 violations, violation round with a 1 um window stood at 2,109, stopped
+     - +10.2 (global route)
+     -
+     -
+     - 0
+     - not run
+     -
+     -
+     - eco2-7.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
