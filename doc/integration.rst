@@ -165,7 +165,7 @@ clock.
        must not come within 285 ps after a ``clk`` edge
      - Held at 1, with the same settle and hold times
 
-The ``scan_en`` times in the table are the longest of the base and ECO 1,
+The ``scan_en`` times in the table are the longest of the three revisions,
 all at SS, rounded up. The table below gives each revision's own times, counted from the
 clock edge at the block's pin and with the specification's uncertainty.
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree
@@ -200,10 +200,19 @@ periods. No revision needs ``scan_en`` held after a ``reg_clk`` edge.
      - 2,086.6
      - 1,110.8
      - 184.2
+   * - ECO 2, eco2-8
+     - SS
+     - 3,557.6
+     - 1,860.3
+     - 270.7
+   * - ECO 2, eco2-8
+     - FF
+     - 2,085.7
+     - 1,107.5
+     - 188.6
 
 ``make scan-en-report`` measures these times on the base's routed database,
-and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'. ECO 2
-has no routed final database of the current RTL, so its times are not given.
+and ``make eco1-scan-en`` and ``make eco2-scan-en`` on the revisions'.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_L`` drives each input
 and that each output drives 10 fF. The ``scan_out`` pins are held at 0 in
@@ -325,34 +334,42 @@ the clock edge at ``clk`` into a 10 fF load.
    * - Figure (ps)
      - Base, signoff-14
      - ECO 1, eco1-11
+     - ECO 2, eco2-8
    * - ``clk`` insertion at SS, clock tree path minimum to maximum
      - 213 to 334
      - 216 to 337
+     - 217 to 337
    * - ``clk`` insertion at FF
      - 148 to 240
      - 149 to 244
+     - 150 to 243
    * - ``reg_clk`` insertion at SS
      - 77 to 105
      - 78 to 105
+     - 79 to 105
    * - ``reg_clk`` insertion at FF
      - 55 to 70
+     - 56 to 70
      - 56 to 70
    * - Latest functional output at SS
      - 686.3 (``feat_valid``)
      - 684.4 (``feat_valid``)
+     - 702.0 (``feat_valid``)
    * - Latest functional output at FF
      - 431.1 (``feat_valid``)
      - 430.0 (``feat_valid``)
+     - 440.3 (``feat_valid``)
    * - Earliest functional output at SS
      - 335.1 (``feat_data[58]``)
      - 337.4 (``feat_data[57]``)
+     - 340.3 (``feat_data[57]``)
    * - Earliest functional output at FF
      - 216.6 (``feat_data[60]``)
      - 217.9 (``feat_data[60]``)
+     - 220.5 (``feat_data[60]``)
 
 ``make handoff-eco1`` and ``make handoff-eco2`` write the ECO revisions'
-models. ECO 2 has no routed final database of the current RTL, so its models
-are not given here.
+models.
 
 The models are written from the functional constraints with no driving cell
 on ``clk`` and ``reg_clk``. ``write_timing_model`` counts a clock port's
@@ -460,8 +477,9 @@ procedure does once the tree is built. ``clk`` and ``reg_clk`` get no driving
 cell, as in the models. Read in OpenROAD without the kit's procedure, with
 the hand-off SPEF at both corners, the functional copies gave the same worst
 setup and hold slacks as the original constraints in the hand-off session.
-They were +3.9 ps and +7.0 ps for the base of run signoff-14, and +6.9 ps
-and +8.0 ps for ECO 1 of run eco1-11. These come from OpenROAD's extraction
+They were +3.9 ps and +7.0 ps for the base of run signoff-14, +6.9 ps and
++8.0 ps for ECO 1 of run eco1-11, and +5.7 ps and +7.3 ps for ECO 2 of run
+eco2-8. These come from OpenROAD's extraction
 and differ from the sign-off figures by a few picoseconds.
 
 Checks

@@ -298,7 +298,7 @@ The outline is fixed at RTL freeze and never grows.
 
 The first synthesis gave 10,575 um2 of cells on the scan netlist, well above
 the estimate, so until RTL freeze the flow sized the outline from the
-netlist. The frozen netlist (commit 76e444c) has 11,481 um2 of cells on the
+netlist. The netlist at RTL freeze (commit 76e444c) had 11,481 um2 of cells on the
 scan netlist and 13,202 um2 of macros, 24,683 um2 in all. At 46% that needs an
 L core of 53,659 um2. With the core inset 2.16 um from the die, an L of height
 *H* has a core of 1.5 *H*\ :sup:`2` - 6 (2.16) *H* + 4 (2.16)\ :sup:`2`, so
@@ -788,9 +788,12 @@ the feature stream and the registers with the model's files.
 The design review and the runs that cover each finding are kept in
 ``doc/design_review.rst``.
 
-The sign-off command's coverage and mutant checks pass on these runs. Four
-mutants survive, each for a reason found by reading the RTL and by hand-made
-copies of the mutant run through the whole bench.
+The sign-off command's coverage and mutant checks pass on these runs. The
+mutants below survive the bench, or were proved equivalent by the sign-off
+command, each for a reason found by reading the RTL and by hand-made copies
+of the mutant run through the whole bench. In runs signoff-14 and eco1-11
+the first, third and fourth survive and the second was proved equivalent. In
+run eco2-8 ECO 2's counter test catches the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -810,18 +813,27 @@ copies of the mutant run through the whole bench.
        largest legal record, where LENGTH is set anyway.
    * - The matcher's ``lookup_match`` reset value inverted
      - It gives one extra unmatched pulse after reset, which no port of the
-       base revision shows. The ECO 2 counter will show it.
+       base revision or of ECO 1 shows. The ECO 2 counter shows it.
 
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 76e444c. Its last two changes came from runs.
-The tokenizer sizes the header step at every window position and selects it
-at the cursor, which took the walk loop from -155.8 ps to -96.3 ps at
-placement (``runs/place-6.rst``). The framing unit no longer carries two flag
-bits that only ever load a constant, which the rtl check of run signoff-1
-found (``runs/signoff-1.rst``).
+The RTL was frozen at commit 76e444c. Its last two changes before the freeze
+came from runs. The tokenizer sizes the header step at every window position
+and selects it at the cursor, which took the walk loop from -155.8 ps to
+-96.3 ps at placement (``runs/place-6.rst``). The framing unit no longer
+carries two flag bits that only ever load a constant, which the rtl check of
+run signoff-1 found (``runs/signoff-1.rst``).
+
+Since the freeze the RTL has changed three times, each for a named reason.
+Commits ee8a093 and 3c65af4 mend four defects, each with its own bench test. A record no
+longer starts while ENABLE is 0, and FIFO_EMPTY reads 0 while a record waits
+for ENABLE. A tag whose first five bytes all continue gives VARINT at its
+level's end, and in ECO 1 ten continuing bytes at a clamped end drop the
+record. Commit 9e4532e decodes the end of a packed varint group with OR
+trees, since the placement of run signoff-13 missed setup by 163.6 ps on the
+old decode.
 
 From here on, you change the RTL only for a reason that a report, a review or
 a failing test gives, and you name that reason in the commit. Every such
@@ -832,17 +844,19 @@ joins the sign-off limits and no longer changes.
 Netlist freeze
 ==============
 
-The netlist is frozen at the database of run signoff-9, which the flow of
-commit 6701caa built from the RTL of commit 76e444c and which signs off with
-SIGNOFF PASS (``runs/signoff-9.rst``). From here on, the clock tree, the
+The netlist is frozen at the database of run signoff-14, which the flow of
+commit c047993 built from the RTL of commit 9e4532e and which signs off with
+SIGNOFF PASS (``runs/signoff-14.rst``). From here on, the clock tree, the
 macros, the pins and their order, the outline and the power grid of the base
-do not change. Both ECO revisions start from this routed database, and their
-sign-off configurations hold those items to it under ``[frozen]``. A change to
-the base flow that would move any of them is a new netlist freeze, with a new
-sign-off of the base and of both ECO revisions.
+do not change. ECO 1 starts from this routed database and ECO 2 from the
+routed ECO 1, and each revision's sign-off configuration holds those items
+to its start under ``[frozen]``. A change to the base flow that would move any of them is
+a new netlist freeze, with a new sign-off of the base and of both ECO
+revisions.
 
-A rebuild of the base from an empty ``build/`` (run signoff-10, commit
-d4a7326) also ends SIGNOFF PASS, but it does not repeat the frozen database
-bit for bit, since one cell takes another orientation at placement. A release
+A rebuild of the earlier base of commit 76e444c from an empty ``build/``
+(run signoff-10, commit d4a7326) also ended SIGNOFF PASS, but it did not
+repeat that base's database bit for bit, since one cell took another
+orientation at placement. A release
 that rebuilds all three revisions therefore starts both ECOs from the rebuilt
 base and signs each off again.

@@ -8,12 +8,12 @@ ECO_TIMEOUT ?= 4h
 ECO_SYNTH_TIMEOUT ?= 30m
 ECO_START_eco1 := build/base/final.odb
 ECO_START_eco2 := build/eco1/final.odb
-# ECO 1 keeps the full new route, with which it signed off (run eco1-10). Kept
-# wires left it 19.2 ps short (run eco1-8), since that mode repairs on
-# placement parasitics only. ECO 2 does not touch the tokenizer loop, whose
-# wires a full new route cost 26.6 ps (run eco2-4).
+# Route both revisions again in full
+# Kept wires left ECO 1 19.2 ps short (run eco1-8), since that mode repairs on
+# placement parasitics only. On eco1-11 the detailed route of ECO 2's changed
+# nets among kept wires stood at 955 violations (run eco2-7).
 ECO_ROUTE_eco1 ?= full
-ECO_ROUTE_eco2 ?= incremental
+ECO_ROUTE_eco2 ?= full
 REPAIR_SETUP_MARGIN ?= 3
 REPAIR_HOLD_MARGIN ?= 5
 REPAIR_SETUP_ROUNDS ?= 4

@@ -661,6 +661,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco2-7.rst
+   * - eco2-8
+     - ECO 2 patch on 9e4532e
+     - ECO stage on eco1-11 with a full new route, detailed route (0 violations after 6 passes), closure round, sign-off run, SIGNOFF PASS
+     - +5.7
+     - 0.0
+     - +5.3 (FF)
+     - 0
+     - pass
+     - 12,604.8
+     - 87,067
+     - eco2-8.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two

@@ -44,16 +44,17 @@ knysna_rp-eco2,bench_float_list_bytes_per_cycle,16
 knysna_rp-eco2,bench_int64_values_per_lane_cycle,1
 knysna_rp-eco2,bench_stream_end_ns,69339
 knysna_rp-eco2,bench_stream_start_ns,9400
-knysna_rp-eco2,cell_area_um2,12781.1
+knysna_rp-eco2,cell_area_um2,12604.8
 knysna_rp-eco2,core_area_um2,72669.6
 knysna_rp-eco2,die_area_um2,75163.4
-knysna_rp-eco2,excepted_endpoints,279
+knysna_rp-eco2,excepted_endpoints,282
 knysna_rp-eco2,exceptions,13
-knysna_rp-eco2,hold_slack_ns,0.005609
+knysna_rp-eco2,hold_slack_ns,0.005256
 knysna_rp-eco2,max_delays_ns,10.9411
+knysna_rp-eco2,moved_pct,0.0103369
 knysna_rp-eco2,period_ns,0.9411
-knysna_rp-eco2,power_mw,106.516
-knysna_rp-eco2,setup_slack_ns,-0.016276
-knysna_rp-eco2,synth_cells,80363
+knysna_rp-eco2,power_mw,104.434
+knysna_rp-eco2,setup_slack_ns,0.005675
+knysna_rp-eco2,synth_cells,78838
 knysna_rp-eco2,timed_endpoints,53440
-knysna_rp-eco2,wire_length_um,840956
+knysna_rp-eco2,wire_length_um,829968

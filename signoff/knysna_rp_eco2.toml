@@ -50,10 +50,11 @@ layers = ["V7", "M8", "V8", "M9"]
 except = ["u_regs.unmatched_count*", "u_matcher.unmatched_pulse*", "u_tokenizer.kind_mismatch_pulse*"]
 reason = "ECO 2 adds the 16 flops of UNMATCHED_COUNT and the matcher's and tokenizer's pulse flops that count an unmatched name on existing clock leaves. Synthesis of the frozen RTL removed both pulse flops, because nothing read them. No clock tree cell is added, moved or resized."
 
-# at most 2% of the 92,689 cells placed in the base, taps aside, move
+# at most 2% of the instances move
 [[goal]]
-figure = "cells_moved"
-max = 1853
+figure = "moved_pct"
+value = "100 * cells_moved / placed_cells"
+max = 2.0
 
 # scan ports in the functional mode
 # The specification budgets the scan ports only in shift. In func they carry
