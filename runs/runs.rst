@@ -672,6 +672,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,604.8
      - 87,067
      - eco2-8.rst
+   * - release-2
+     - 9e4532e with the ECO patches
+     - ``signoff run --release`` on the databases of signoff-14, eco1-11 and eco2-8, SIGNOFF PASS on each
+     - +3.2, +6.9, +5.7
+     - 0.0
+     - +3.4, +5.3, +5.3 (FF)
+     - 0
+     - pass
+     -
+     -
+     - release-2.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
