@@ -101,7 +101,7 @@ DROUTE_THREADS ?= 11
 CLOSURE_THREADS ?= 12
 $(FLOW_DIR)/route.odb: private THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/droute.odb: private THREADS = $(DROUTE_THREADS)
-$(FLOW_DIR)/closure_swaps.txt $(FLOW_DIR)/final.odb: private THREADS = $(CLOSURE_THREADS)
+$(FLOW_DIR)/closure_swaps.txt $(FLOW_DIR)/closure.odb $(FLOW_DIR)/final.odb: private THREADS = $(CLOSURE_THREADS)
 
 # Detailed routing iterations; the router's own limit is 64
 DROUTE_END_ITERATION ?= 64
@@ -146,8 +146,58 @@ export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN CLOSURE_SLEW_PS CLOSURE_LOOP_MAR
 $(FLOW_DIR)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl $(SDC_FILE) $(FLOW_DIR)/droute.odb
 	CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 | tee $(LOGS)/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
 
-$(FLOW_DIR)/final.odb: flow/closure_apply.tcl flow/platform.tcl $(FLOW_DIR)/closure_swaps.txt
-	$(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 | tee $(LOGS)/closure_apply.log | grep -E '^closure:|ERROR|^Error'
+$(FLOW_DIR)/closure.odb: flow/closure_apply.tcl flow/platform.tcl $(FLOW_DIR)/closure_swaps.txt
+	CLOSURE_OUTPUT=closure $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 | tee $(LOGS)/closure_apply.log \
+	  | grep -E '^closure:|ERROR|^Error'
+
+# Repair what the closure round leaves, and route the change
+# Where the round leaves a setup miss or hold under its margin, cells on the
+# failing paths take stronger drives and the hold misses take delay cells.
+# The round's own hold view read 0.9 ps better than sign-off's at FF in run
+# signoff-14, so hold is repaired up to the margin. The drives are chosen in
+# a session of their own, since the router destroys the wires of every net
+# that a trial touched. Only the nets that the change frees and the nets that
+# pass near their pins are routed again, under repair/ with the fill in place,
+# and a closure round of its own takes the result to the final database.
+# Otherwise the closure database is final.
+REPAIR_SETUP_MARGIN ?= 3
+REPAIR_HOLD_MARGIN ?= 5
+REPAIR_SETUP_ROUNDS ?= 4
+REPAIR_NET_PINS ?= 32
+REPAIR_THREADS ?= 8
+REPAIR_ROUTE_THREADS ?= 14
+REPAIR_TIMEOUT ?= 4h
+export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS REPAIR_NET_PINS
+REPAIR_SCRIPTS := flow/route_trial.tcl flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl \
+  flow/route_window.tcl flow/route_incremental.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl
+REPAIR_OPENROAD = timeout $(REPAIR_TIMEOUT) $(OPENROAD) -no_init -no_splash
+
+# The arguments are the folder, its functional constraints and the settings
+# of its closure round.
+define routed_repair
+	rm -rf $(1)/repair $(1)/final.odb $(1)/final.def $(1)/final.v
+	FLOW_DIR=$(1) SDC_FILE=$(2) CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_THREADS) \
+	  $(REPAIR_OPENROAD) -threads $(REPAIR_THREADS) -exit flow/route_trial.tcl 2>&1 \
+	  | tee $(1)/logs/route_trial.log | grep -E '^route_trial:|ERROR|^Error'
+	test -f $(1)/repair/sizes.txt
+	FLOW_DIR=$(1) SDC_FILE=$(2) CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_THREADS) \
+	  $(REPAIR_OPENROAD) -threads $(REPAIR_THREADS) -exit flow/route_repair.tcl 2>&1 \
+	  | tee $(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'
+	if test -s $(1)/repair/route.odb; then \
+	  FLOW_DIR=$(1) THREADS=$(REPAIR_ROUTE_THREADS) $(REPAIR_OPENROAD) \
+	    -threads $(REPAIR_ROUTE_THREADS) -exit flow/route_incremental.tcl 2>&1 \
+	    | tee $(1)/logs/route_incremental.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error' && \
+	  FLOW_DIR=$(1)/repair SDC_FILE=$(2) $(3) CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
+	    | tee $(1)/logs/repair_closure.log | grep -E '^closure:|^worst|ERROR|^Error' && \
+	  FLOW_DIR=$(1)/repair $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
+	    | tee $(1)/logs/repair_closure_apply.log | grep -E '^closure:|ERROR|^Error' && \
+	  mv $(1)/repair/final.odb $(1)/repair/final.def $(1)/repair/final.v $(1)/; \
+	fi
+	test -s $(1)/final.odb
+endef
+
+$(FLOW_DIR)/final.odb: $(REPAIR_SCRIPTS) $(FLOW_DIR)/closure.odb
+	$(call routed_repair,$(FLOW_DIR),$(SDC_FILE),)
 
 # Stream the GDS with a run-time technology file whose LEF paths count from the DEF's folder
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

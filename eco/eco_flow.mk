@@ -14,16 +14,17 @@ ECO_START_eco2 := build/eco1/final.odb
 # nets among kept wires stood at 955 violations (run eco2-7).
 ECO_ROUTE_eco1 ?= full
 ECO_ROUTE_eco2 ?= full
-REPAIR_SETUP_MARGIN ?= 3
-REPAIR_HOLD_MARGIN ?= 5
-REPAIR_SETUP_ROUNDS ?= 4
-REPAIR_NET_PINS ?= 32
-export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS REPAIR_NET_PINS
 # Route the revisions in detail at 14 threads
 # Nothing else runs beside them. The router repeats exactly only at the same
 # count.
 ECO_DROUTE_THREADS ?= 14
 ECO_OPENROAD = timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
+
+# Close the revisions without the loop reserve
+# A revision keeps no reserve in the loop, so the loop's margin is the setup margin.
+# Its setup misses are wider than the base's, so every cell of a failing path
+# may take a faster twin, over up to eight rounds.
+ECO_CLOSURE_SETTINGS := CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_PATH_CELLS=100 CLOSURE_SETUP_ROUNDS=8
 
 # Rules for one revision, given its name
 define eco_revision
@@ -92,12 +93,8 @@ build/$(1)/droute.odb: flow/droute.tcl flow/platform.tcl build/$(1)/route.odb
 	  | tee build/$(1)/logs/droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error'
 endif
 
-# The revision keeps no reserve in the loop, so the loop's margin is the setup margin.
-# Its setup misses are wider than the base's, so every cell of a failing path
-# may take a faster twin, over up to eight rounds.
 build/$(1)/closure_swaps.txt: flow/closure.tcl flow/platform.tcl build/$(1)/droute.odb
-	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
-	  CLOSURE_PATH_CELLS=100 CLOSURE_SETUP_ROUNDS=8 \
+	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) $(ECO_CLOSURE_SETTINGS) \
 	  CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
 	  | tee build/$(1)/logs/closure.log | grep -E '^closure:|^worst|ERROR|^Error'
 
@@ -105,37 +102,9 @@ build/$(1)/closure.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/clos
 	FLOW_DIR=build/$(1) CLOSURE_OUTPUT=closure $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
 	  | tee build/$(1)/logs/closure_apply.log | grep -E '^closure:|ERROR|^Error'
 
-# Repair what the round leaves on its extracted wires and route the change
-# Where the round leaves a setup or hold miss, cells on the failing paths take
-# stronger drives and the hold misses take delay cells. The drives are chosen
-# in a session of their own, since the router destroys the wires of every net
-# that a trial touched. Only the nets that the
-# change frees and the nets that pass near their pins are routed again, under
-# repair/ with the fill in place, and a
-# closure round of its own takes the result to the final database. Otherwise
-# the closure database is final.
-build/$(1)/final.odb: flow/route_trial.tcl flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl \
-  flow/route_window.tcl flow/route_incremental.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl build/$(1)/closure.odb
-	rm -rf build/$(1)/repair build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v
-	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \
-	  $(ECO_OPENROAD) flow/route_trial.tcl 2>&1 \
-	  | tee build/$(1)/logs/route_trial.log | grep -E '^route_trial:|ERROR|^Error'
-	test -f build/$(1)/repair/sizes.txt
-	FLOW_DIR=build/$(1) SDC_FILE=build/$(1)/src/$(SDC_FILE) CORNERS="$(ROUTE_CORNERS)" THREADS=$(ECO_THREADS) \
-	  $(ECO_OPENROAD) flow/route_repair.tcl 2>&1 \
-	  | tee build/$(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'
-	if test -s build/$(1)/repair/route.odb; then \
-	  FLOW_DIR=build/$(1) THREADS=$(ECO_DROUTE_THREADS) timeout $(ECO_TIMEOUT) $(OPENROAD) -no_init -no_splash \
-	    -threads $(ECO_DROUTE_THREADS) -exit flow/route_incremental.tcl 2>&1 \
-	    | tee build/$(1)/logs/route_incremental.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error' && \
-	  FLOW_DIR=build/$(1)/repair SDC_FILE=build/$(1)/src/$(SDC_FILE) CLOSURE_LOOP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
-	    CLOSURE_PATH_CELLS=100 CLOSURE_SETUP_ROUNDS=8 CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
-	    | tee build/$(1)/logs/repair_closure.log | grep -E '^closure:|^worst|ERROR|^Error' && \
-	  FLOW_DIR=build/$(1)/repair $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
-	    | tee build/$(1)/logs/repair_closure_apply.log | grep -E '^closure:|ERROR|^Error' && \
-	  mv build/$(1)/repair/final.odb build/$(1)/repair/final.def build/$(1)/repair/final.v build/$(1)/; \
-	fi
-	test -s $$@
+# Repair what the round leaves with the base flow's repair stage
+build/$(1)/final.odb: $(REPAIR_SCRIPTS) build/$(1)/closure.odb
+	$$(call routed_repair,build/$(1),build/$(1)/src/$(SDC_FILE),$(ECO_CLOSURE_SETTINGS))
 
 # Stream the GDS as the base flow does, from the revision's own folder
 build/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

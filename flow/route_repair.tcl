@@ -50,9 +50,11 @@ set hold_start [worst min]
 puts [format "route_repair: %d sizes applied, setup %.1f ps and hold %.1f ps against margins of %s and %s ps" \
   $sized $setup_start $hold_start $setup_margin $hold_margin]
 
-# Leave a database without a miss as it is
-if {!$sized && $setup_start >= 0.0 && $hold_start >= 0.0} {
-  puts "route_repair: no setup or hold miss, database unchanged"
+# Leave a database without a setup miss and with hold at its margin as it is
+# Hold is held to the margin, since this view read hold 0.9 ps better than
+# sign-off's at FF in run signoff-14.
+if {!$sized && $setup_start >= 0.0 && $hold_start >= $hold_margin} {
+  puts "route_repair: no setup miss and hold at its margin, database unchanged"
   write_db $flow_dir/final.odb
   write_def $flow_dir/final.def
   write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $flow_dir/final.v
