@@ -167,27 +167,32 @@ REPAIR_NET_PINS ?= 32
 REPAIR_THREADS ?= 8
 REPAIR_ROUTE_THREADS ?= 14
 REPAIR_TIMEOUT ?= 4h
+REPAIR_ROUTE_BASE ?= full
 export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS REPAIR_NET_PINS
 REPAIR_SCRIPTS := flow/route_trial.tcl flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl \
   flow/route_window.tcl flow/route_incremental.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl
 REPAIR_OPENROAD = timeout $(REPAIR_TIMEOUT) $(OPENROAD) -no_init -no_splash
 
-# The arguments are the folder, its functional constraints and the settings
-# of its closure round.
+# The arguments are the folder, its functional constraints, the settings of
+# its closure round and how the change is routed, among the kept wires (kept)
+# or every net again (full).
 define routed_repair
 	rm -rf $(1)/repair $(1)/final.odb $(1)/final.def $(1)/final.v
 	FLOW_DIR=$(1) SDC_FILE=$(2) CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_THREADS) \
 	  $(REPAIR_OPENROAD) -threads $(REPAIR_THREADS) -exit flow/route_trial.tcl 2>&1 \
 	  | tee $(1)/logs/route_trial.log | grep -E '^route_trial:|ERROR|^Error'
 	test -f $(1)/repair/sizes.txt
-	FLOW_DIR=$(1) SDC_FILE=$(2) CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_THREADS) \
+	FLOW_DIR=$(1) SDC_FILE=$(2) REPAIR_ROUTE=$(4) CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_THREADS) \
 	  $(REPAIR_OPENROAD) -threads $(REPAIR_THREADS) -exit flow/route_repair.tcl 2>&1 \
 	  | tee $(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'
 	if test -s $(1)/repair/route.odb; then \
-	  FLOW_DIR=$(1) THREADS=$(REPAIR_ROUTE_THREADS) $(REPAIR_OPENROAD) \
+	  $(if $(filter full,$(4)),FLOW_DIR=$(1)/repair CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_ROUTE_THREADS) \
+	    $(REPAIR_OPENROAD) -threads $(REPAIR_ROUTE_THREADS) -exit flow/droute.tcl 2>&1 \
+	    | tee $(1)/logs/repair_droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error' && \
+	  ,FLOW_DIR=$(1) THREADS=$(REPAIR_ROUTE_THREADS) $(REPAIR_OPENROAD) \
 	    -threads $(REPAIR_ROUTE_THREADS) -exit flow/route_incremental.tcl 2>&1 \
 	    | tee $(1)/logs/route_incremental.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error' && \
-	  FLOW_DIR=$(1)/repair SDC_FILE=$(2) $(3) CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
+	  )	  FLOW_DIR=$(1)/repair SDC_FILE=$(2) $(3) CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
 	    | tee $(1)/logs/repair_closure.log | grep -E '^closure:|^worst|ERROR|^Error' && \
 	  FLOW_DIR=$(1)/repair $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
 	    | tee $(1)/logs/repair_closure_apply.log | grep -E '^closure:|ERROR|^Error' && \
@@ -197,7 +202,7 @@ define routed_repair
 endef
 
 $(FLOW_DIR)/final.odb: $(REPAIR_SCRIPTS) $(FLOW_DIR)/closure.odb
-	$(call routed_repair,$(FLOW_DIR),$(SDC_FILE),)
+	$(call routed_repair,$(FLOW_DIR),$(SDC_FILE),,$(REPAIR_ROUTE_BASE))
 
 # Stream the GDS with a run-time technology file whose LEF paths count from the DEF's folder
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

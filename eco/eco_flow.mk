@@ -104,7 +104,7 @@ build/$(1)/closure.odb: flow/closure_apply.tcl flow/platform.tcl build/$(1)/clos
 
 # Repair what the round leaves with the base flow's repair stage
 build/$(1)/final.odb: $(REPAIR_SCRIPTS) build/$(1)/closure.odb
-	$$(call routed_repair,build/$(1),build/$(1)/src/$(SDC_FILE),$(ECO_CLOSURE_SETTINGS))
+	$$(call routed_repair,build/$(1),build/$(1)/src/$(SDC_FILE),$(ECO_CLOSURE_SETTINGS),kept)
 
 # Stream the GDS as the base flow does, from the revision's own folder
 build/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -142,6 +142,24 @@ set neighbours [free_nets_near $block $pin_boxes 0.25 $::env(REPAIR_NET_PINS)]
 puts "route_repair: wires of [llength $neighbours] neighbouring nets destroyed"
 global_route -end_incremental
 
+# Free every signal wire for a full route
+# With REPAIR_ROUTE=full every net is routed again from a fresh global route,
+# as the detailed routing stage routes it. Among the kept wires the base's
+# route of one delay cell stood at 184 violations after 64 passes.
+set route_mode [expr {[info exists ::env(REPAIR_ROUTE)] ? $::env(REPAIR_ROUTE) : "kept"}]
+if {$route_mode eq "full"} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "route_repair: wires of all $freed routed signal nets destroyed for a full route"
+} elseif {$route_mode ne "kept"} {
+  error "route_repair: REPAIR_ROUTE is $route_mode, not kept or full"
+}
+
 # Route the freed nets globally
 # In the ECO stage the incremental mode routed nothing in a session that had
 # not routed globally (runs/eco1-8.rst), and this stage starts the same way.
@@ -150,9 +168,10 @@ pin_access
 global_route -congestion_report_file $reports/route_repair_congestion.rpt -verbose
 puts "route_repair: global route done after [expr {[clock seconds] - $start_time}] s"
 
-# Connect the supplies and write the revision for the incremental route
+# Connect the supplies and write the revision for its detailed route
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+write_guides $repair_dir/route.guide
 write_db $repair_dir/route.odb
 puts "route_repair: wrote $repair_dir/route.odb after [expr {[clock seconds] - $start_time}] s"
