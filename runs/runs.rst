@@ -672,6 +672,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,604.8
      - 87,067
      - eco2-8.rst
+   * - signoff-15
+     - 9e4532e
+     - rebuilt from an empty ``build/``, closure round, repair stage with one delay cell and a full new route (0 violations after 6 passes), second closure round, sign-off run, SIGNOFF PASS
+     - +4.5
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - pass
+     - 12,445.7
+     - 85,597
+     - signoff-15.rst
    * - release-2
      - 9e4532e with the ECO patches
      - ``signoff run --release`` on the databases of signoff-14, eco1-11 and eco2-8, SIGNOFF PASS on each
