@@ -694,6 +694,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - release-2.rst
+   * - repro-1
+     - 9e4532e
+     - stages up to global route again with 4 and 8 CPUs, in another folder and with an empty environment, all equal to signoff-15, and the repair stage on a copy without ``scan_in[15]``'s hold buffer
+     - +5.2 (global route)
+     -
+     - +11.8 (global route)
+     -
+     - not run
+     -
+     -
+     - repro-1.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
