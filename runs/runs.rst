@@ -705,6 +705,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - repro-1.rst
+   * - eco1-12
+     - ECO 1 patch on 9e4532e
+     - ECO stage on signoff-15's base with a full new route, detailed route (0 violations after 7 passes), closure round, repair stage with nothing to do, no sign-off
+     - +3.9 (closure round)
+     -
+     - +5.6 (closure round)
+     - 0
+     - not run
+     -
+     -
+     - eco1-12.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
