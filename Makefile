@@ -153,52 +153,34 @@ $(FLOW_DIR)/closure.odb: flow/closure_apply.tcl flow/platform.tcl $(FLOW_DIR)/cl
 # Repair what the closure round leaves, and route the change
 # Where the round leaves a setup miss or hold under its margin, cells on the
 # failing paths take stronger drives and the hold misses take delay cells.
-# The round's own hold view read 0.9 ps better than sign-off's at FF in run
-# signoff-14, so hold is repaired up to the margin. The drives are chosen in
-# a session of their own, since the router destroys the wires of every net
-# that a trial touched. Only the nets that the change frees and the nets that
-# pass near their pins are routed again, under repair/ with the fill in place,
-# and a closure round of its own takes the result to the final database.
-# Otherwise the closure database is final.
+# Hold at FF is checked first in func and shift, one session each as sign-off
+# times them, and the stage aims each listed endpoint at the margin there.
+# The drives are chosen in a session of their own, since the router destroys
+# the wires of every net that a trial touched. The change is routed under
+# repair/ and closed by a round of its own. The check then runs again, and
+# while it finds a miss the repair runs again, up to REPAIR_ROUNDS times,
+# after which the flow stops. Otherwise the closure database is final.
 REPAIR_SETUP_MARGIN ?= 3
 REPAIR_HOLD_MARGIN ?= 5
 REPAIR_SETUP_ROUNDS ?= 4
 REPAIR_NET_PINS ?= 32
+REPAIR_ROUNDS ?= 3
 REPAIR_THREADS ?= 8
 REPAIR_ROUTE_THREADS ?= 14
 REPAIR_TIMEOUT ?= 4h
 REPAIR_ROUTE_BASE ?= full
 export REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_SETUP_ROUNDS REPAIR_NET_PINS
-REPAIR_SCRIPTS := flow/route_trial.tcl flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl \
-  flow/route_window.tcl flow/route_incremental.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl
-REPAIR_OPENROAD = timeout $(REPAIR_TIMEOUT) $(OPENROAD) -no_init -no_splash
+REPAIR_SCRIPTS := flow/repair_rounds.sh flow/hold_check.sh flow/hold_check.tcl flow/extract.tcl flow/route_trial.tcl \
+  flow/route_repair.tcl flow/route_sizing.tcl flow/fill_restore.tcl flow/route_window.tcl flow/route_incremental.tcl \
+  flow/droute.tcl flow/closure.tcl flow/closure_apply.tcl flow/platform.tcl
 
 # The arguments are the folder, its functional constraints, the settings of
 # its closure round and how the change is routed, among the kept wires (kept)
 # or every net again (full).
 define routed_repair
-	rm -rf $(1)/repair $(1)/final.odb $(1)/final.def $(1)/final.v
-	FLOW_DIR=$(1) SDC_FILE=$(2) CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_THREADS) \
-	  $(REPAIR_OPENROAD) -threads $(REPAIR_THREADS) -exit flow/route_trial.tcl 2>&1 \
-	  | tee $(1)/logs/route_trial.log | grep -E '^route_trial:|ERROR|^Error'
-	test -f $(1)/repair/sizes.txt
-	FLOW_DIR=$(1) SDC_FILE=$(2) REPAIR_ROUTE=$(4) CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_THREADS) \
-	  $(REPAIR_OPENROAD) -threads $(REPAIR_THREADS) -exit flow/route_repair.tcl 2>&1 \
-	  | tee $(1)/logs/route_repair.log | grep -E '^route_repair:|ERROR|^Error'
-	if test -s $(1)/repair/route.odb; then \
-	  $(if $(filter full,$(4)),FLOW_DIR=$(1)/repair CORNERS="$(ROUTE_CORNERS)" THREADS=$(REPAIR_ROUTE_THREADS) \
-	    $(REPAIR_OPENROAD) -threads $(REPAIR_ROUTE_THREADS) -exit flow/droute.tcl 2>&1 \
-	    | tee $(1)/logs/repair_droute.log | grep -E '^droute:|DRT-0199|ERROR|^Error' && \
-	  ,FLOW_DIR=$(1) THREADS=$(REPAIR_ROUTE_THREADS) $(REPAIR_OPENROAD) \
-	    -threads $(REPAIR_ROUTE_THREADS) -exit flow/route_incremental.tcl 2>&1 \
-	    | tee $(1)/logs/route_incremental.log | grep -E '^route_incremental:|DRT-0199|ERROR|^Error' && \
-	  )	  FLOW_DIR=$(1)/repair SDC_FILE=$(2) $(3) CORNERS="$(ROUTE_CORNERS)" $(RUN_OPENROAD) flow/closure.tcl 2>&1 \
-	    | tee $(1)/logs/repair_closure.log | grep -E '^closure:|^worst|ERROR|^Error' && \
-	  FLOW_DIR=$(1)/repair $(RUN_OPENROAD) flow/closure_apply.tcl 2>&1 \
-	    | tee $(1)/logs/repair_closure_apply.log | grep -E '^closure:|ERROR|^Error' && \
-	  mv $(1)/repair/final.odb $(1)/repair/final.def $(1)/repair/final.v $(1)/; \
-	fi
-	test -s $(1)/final.odb
+	REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_THREADS=$(REPAIR_THREADS) REPAIR_ROUTE_THREADS=$(REPAIR_ROUTE_THREADS) \
+	  REPAIR_TIMEOUT=$(REPAIR_TIMEOUT) ROUTE_CORNERS="$(ROUTE_CORNERS)" OPENROAD=$(OPENROAD) THREADS=$(THREADS) \
+	  flow/repair_rounds.sh $(1) $(2) "$(3)" $(4)
 endef
 
 $(FLOW_DIR)/final.odb: $(REPAIR_SCRIPTS) $(FLOW_DIR)/closure.odb
@@ -253,7 +235,7 @@ SIGNOFF_CONFIG := signoff/knysna_rp.toml
 SIGNOFF_JOBS ?= 6
 
 .PHONY: model-test cases cases-check bench early ci ci-lane signoff signoff-run final-report final-report-bad scan-en-report \
-  scan-shift scan-shift-bad four-state four-state-bad
+  scan-shift scan-shift-bad four-state four-state-bad hold-check hold-check-bad
 
 model-test:
 	python3 -m unittest discover -s model/tests -t .
@@ -363,11 +345,46 @@ four-state-bad: $(FLOW_DIR)/final.odb
 	grep -qE '^four_state: reg_ack .* FAIL$$' $(LOGS)/four_state_bad.log
 	@echo "four-state-bad: the cut reg_ack flop was refused as expected"
 
+# Check hold at FF on the final database in both modes
+# The flow's repair rounds end on this check, which must find no miss.
+hold-check: $(FLOW_DIR)/final.odb
+	flow/hold_check.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/hold_check final $(SDC_FILE)
+	test "$$(cat $(FLOW_DIR)/hold_check/hold_misses.txt)" -eq 0
+
+# Take every buffer out between the scan inputs and their first flops in a copy and expect a miss
+hold-check-bad: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/hold_check_bad
+	PROBE_DESIGN=$(FLOW_DIR)/final.odb PROBE_PORT='scan_in[*]' PROBE_OUTPUT=$(FLOW_DIR)/hold_check_bad/probe.odb \
+	  $(RUN_OPENROAD) flow/hold_probe.tcl 2>&1 | tee $(LOGS)/hold_probe_bad.log | grep -E '^hold_probe:|ERROR|^Error'
+	flow/hold_check.sh $(FLOW_DIR)/hold_check_bad/probe.odb $(FLOW_DIR)/hold_check_bad probe $(SDC_FILE)
+	test "$$(cat $(FLOW_DIR)/hold_check_bad/hold_misses.txt)" -gt 0
+	@echo "hold-check-bad: the copy without the scan inputs' buffers was refused as expected"
+
+# Carry a closure database with a port hold miss through the repair rounds
+# The hold buffers between the ports that PROBE_PORT matches and their first
+# flops are taken out of a copy of the base's closure database, which then
+# takes the base's repair stage. Input and wire buffers stay, as sign-off
+# wants a buffer at each port. This is a run of its own and no part of the
+# sign-off.
+PROBE_PORT ?= scan_in[*]
+PROBE_KEEP ?= ^(input|wire)
+PROBE_DIR := build/probe
+
+$(PROBE_DIR)/final.odb: flow/hold_probe.tcl $(REPAIR_SCRIPTS) $(FLOW_DIR)/closure.odb
+	rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)/logs
+	PROBE_DESIGN=$(FLOW_DIR)/closure.odb PROBE_PORT='$(PROBE_PORT)' PROBE_KEEP='$(PROBE_KEEP)' \
+	  PROBE_OUTPUT=$(PROBE_DIR)/closure.odb $(RUN_OPENROAD) flow/hold_probe.tcl 2>&1 \
+	  | tee $(PROBE_DIR)/logs/hold_probe.log | grep -E '^hold_probe:|ERROR|^Error'
+	FLOW_DIR=$(PROBE_DIR) EXTRACT_DESIGN=$(PROBE_DIR)/closure.odb EXTRACT_SPEF=$(PROBE_DIR)/droute.spef \
+	  $(RUN_OPENROAD) flow/extract.tcl 2>&1 | tee $(PROBE_DIR)/logs/extract.log | grep -E '^extract:|ERROR|^Error'
+	cp $(FLOW_DIR)/synth.v $(PROBE_DIR)/synth.v
+	$(call routed_repair,$(PROBE_DIR),$(SDC_FILE),,$(REPAIR_ROUTE_BASE))
+
 # Sign off the three revisions and check their views
 signoff:
 	@passed=0; failed=0; \
 	for step in signoff-run final-report final-report-bad scan-shift scan-shift-bad four-state four-state-bad \
-	    scan-en-report handoff-base pin-order-check-base pin-order-check-bad \
+	    hold-check hold-check-bad scan-en-report handoff-base pin-order-check-base pin-order-check-bad \
 	    eco1-signoff eco1-scan-en handoff-eco1 pin-order-check-eco1 \
 	    eco2-signoff eco2-scan-en handoff-eco2 pin-order-check-eco2; do \
 	  echo "signoff: $$step"; \

@@ -50,10 +50,24 @@ set hold_start [worst min]
 puts [format "route_repair: %d sizes applied, setup %.1f ps and hold %.1f ps against margins of %s and %s ps" \
   $sized $setup_start $hold_start $setup_margin $hold_margin]
 
+# Read the hold check's endpoints under the margin
+# The check times FF alone, as sign-off does, and this view of both corners
+# can read a port path's hold several ps better. Each listed endpoint keeps
+# its worst slack over the modes. An output port is delayed at its buffer.
+set checked {}
+set handle [open $::env(HOLD_TARGETS)]
+while {[gets $handle line] >= 0} {
+  lassign $line mode slack kind name
+  if {![dict exists $checked $name] || $slack < [dict get $checked $name]} {
+    dict set checked $name $slack
+  }
+}
+close $handle
+puts "route_repair: [dict size $checked] endpoints under the hold margin at the check"
+
 # Leave a database without a setup miss and with hold at its margin as it is
-# Hold is held to the margin, since this view read hold 0.9 ps better than
-# sign-off's at FF in run signoff-14.
-if {!$sized && $setup_start >= 0.0 && $hold_start >= $hold_margin} {
+# Hold is held to the margin on this view and at the check.
+if {!$sized && $setup_start >= 0.0 && $hold_start >= $hold_margin && ![dict size $checked]} {
   puts "route_repair: no setup miss and hold at its margin, database unchanged"
   write_db $flow_dir/final.odb
   write_def $flow_dir/final.def
@@ -71,7 +85,7 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
 
 # Delay the hold misses
-set inserted [delay_hold_misses route_repair route_repair $setup_margin $hold_margin]
+set inserted [delay_hold_misses route_repair route_repair $setup_margin $hold_margin $checked]
 puts [format "route_repair: %d cells sized, %d delay cells, setup %.1f ps, hold %.1f ps" \
   $sized $inserted [worst max] [worst min]]
 

@@ -105,46 +105,87 @@ proc size_failing_paths {stage setup_margin rounds max_pins} {
   return $sized
 }
 
+# Return an endpoint's timing object, a pin or an output port
+proc endpoint_object {name} {
+  return [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+}
+
+# Return the pin that a delay cell goes in front of for an endpoint
+# An output port takes it at the input of the buffer that drives the port.
+proc delay_load_pin {name} {
+  if {[string first / $name] >= 0} {
+    return [get_pins $name]
+  }
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs "[$inst getName]/[[$input getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $inputs] != 1} {
+    error "delay_load_pin: the driver of output $name has [llength $inputs] inputs"
+  }
+  return [get_pins [lindex $inputs 0]]
+}
+
 # Delay the data of each remaining hold miss
 # A delay cell goes in front of the endpoint, and its master is chosen from
 # the weakest up until hold reaches the margin while setup at the endpoint
 # keeps its own. Where none reaches it, the best is kept and a second cell
 # goes in front of the first. The new net has no extracted wire until
 # sign-off, which the margin covers. HB cells are barred from repair only
-# because their pins differ from BUFx2's for an in-place swap. Returns the
-# number of cells inserted.
-proc delay_hold_misses {stage prefix setup_margin hold_margin} {
+# because their pins differ from BUFx2's for an in-place swap. The checked
+# dictionary gives the hold check's slack of further endpoints, and each of
+# those aims higher on this view by as much as this view reads better.
+# Returns the number of cells inserted.
+proc delay_hold_misses {stage prefix setup_margin hold_margin {checked {}}} {
   set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set inserted 0
   set hold_endpoints [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
                                    -group_path_count 20 -endpoint_path_count 1] {
     get_full_name [get_property $path endpoint]
   }]
+  foreach name [dict keys $checked] {
+    if {$name ni $hold_endpoints} {
+      lappend hold_endpoints $name
+    }
+  }
   foreach name $hold_endpoints {
-    set hold_before [get_property [get_pins $name] slack_min]
-    for {set stage_count 0} {$stage_count < 2 && [get_property [get_pins $name] slack_min] < $hold_margin} \
+    set endpoint [endpoint_object $name]
+    set hold_before [get_property $endpoint slack_min]
+    set goal $hold_margin
+    if {[dict exists $checked $name]} {
+      set goal [expr {$hold_margin + max(0.0, $hold_before - [dict get $checked $name])}]
+    }
+    for {set stage_count 0} {$stage_count < 2 && [get_property $endpoint slack_min] < $goal} \
         {incr stage_count} {
-      set cell [get_cells -of_objects [get_pins $name]]
-      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-      insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list [get_pins $name]] \
+      set load [delay_load_pin $name]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $load] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_net_$inserted
       incr inserted
-      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+      set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
       set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set best ""
       set best_hold -1e9
       foreach master_name $delay_cells {
         $buffer swapMaster [[ord::get_db] findMaster $master_name]
-        set hold [get_property [get_pins $name] slack_min]
-        if {[get_property [get_pins $name] slack_max] < $setup_margin} {
+        set hold [get_property $endpoint slack_min]
+        if {[get_property $endpoint slack_max] < $setup_margin} {
           break
         }
         if {$hold > $best_hold} {
           set best $master_name
           set best_hold $hold
         }
-        if {$hold >= $hold_margin} {
+        if {$hold >= $goal} {
           break
         }
       }
@@ -153,8 +194,9 @@ proc delay_hold_misses {stage prefix setup_margin hold_margin} {
       }
       $buffer swapMaster [[ord::get_db] findMaster $best]
     }
-    puts [format "%s: %s hold %.1f to %.1f ps, setup %.1f ps" $stage $name $hold_before \
-      [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+    set at_check [expr {[dict exists $checked $name] ? [format ", %.1f ps at the check" [dict get $checked $name]] : ""}]
+    puts [format "%s: %s hold %.1f to %.1f ps%s, setup %.1f ps" $stage $name $hold_before \
+      [get_property $endpoint slack_min] $at_check [get_property $endpoint slack_max]]
   }
   return $inserted
 }
