@@ -180,16 +180,16 @@ periods. No revision needs ``scan_en`` held after a ``reg_clk`` edge.
      - Settle before ``clk`` (ps)
      - Settle before ``reg_clk`` (ps)
      - Hold after ``clk`` (ps)
-   * - Base, signoff-15
+   * - Base, signoff-16
      - SS
-     - 3,534.5
-     - 1,834.1
-     - 283.7
-   * - Base, signoff-15
+     - 3,519.1
+     - 1,826.9
+     - 285.3
+   * - Base, signoff-16
      - FF
-     - 2,080.7
-     - 1,098.1
-     - 191.5
+     - 2,071.4
+     - 1,094.1
+     - 192.6
    * - ECO 1, eco1-11
      - SS
      - 3,555.8
@@ -332,7 +332,7 @@ the clock edge at ``clk`` into a 10 fF load.
    :header-rows: 1
 
    * - Figure (ps)
-     - Base, signoff-15
+     - Base, signoff-16
      - ECO 1, eco1-11
      - ECO 2, eco2-8
    * - ``clk`` insertion at SS, clock tree path minimum to maximum
@@ -340,7 +340,7 @@ the clock edge at ``clk`` into a 10 fF load.
      - 216 to 337
      - 217 to 337
    * - ``clk`` insertion at FF
-     - 147 to 240
+     - 148 to 239
      - 149 to 244
      - 150 to 243
    * - ``reg_clk`` insertion at SS
@@ -352,19 +352,19 @@ the clock edge at ``clk`` into a 10 fF load.
      - 56 to 70
      - 56 to 70
    * - Latest functional output at SS
-     - 689.3 (``feat_valid``)
+     - 685.8 (``feat_valid``)
      - 684.4 (``feat_valid``)
      - 702.0 (``feat_valid``)
    * - Latest functional output at FF
-     - 432.9 (``feat_valid``)
+     - 430.1 (``feat_valid``)
      - 430.0 (``feat_valid``)
      - 440.3 (``feat_valid``)
    * - Earliest functional output at SS
-     - 334.4 (``feat_data[65]``)
+     - 334.6 (``feat_data[65]``)
      - 337.4 (``feat_data[57]``)
      - 340.3 (``feat_data[57]``)
    * - Earliest functional output at FF
-     - 217.1 (``feat_data[60]``)
+     - 217.5 (``feat_data[60]``)
      - 217.9 (``feat_data[60]``)
      - 220.5 (``feat_data[60]``)
 
@@ -479,8 +479,8 @@ the hand-off SPEF at both corners, the functional copies gave the same worst
 setup and hold slacks as the original constraints in the hand-off session.
 They were +3.9 ps and +7.0 ps for the base of run signoff-14, +6.9 ps and
 +8.0 ps for ECO 1 of run eco1-11, and +5.7 ps and +7.3 ps for ECO 2 of run
-eco2-8. For the base of run signoff-15 the hand-off session read +10.7 ps
-and +6.9 ps with the original constraints, and its copies have not been
+eco2-8. For the base of run signoff-16 the hand-off session read +3.3 ps
+and +7.8 ps with the original constraints, and its copies have not been
 read in that way. These come from OpenROAD's extraction and differ from the
 sign-off figures by a few picoseconds.
 

@@ -844,22 +844,16 @@ joins the sign-off limits and no longer changes.
 Netlist freeze
 ==============
 
-The netlist is frozen at the database of run signoff-15, which the flow of
-this revision built from an empty ``build/`` from the RTL of commit 9e4532e
-and which signs off with SIGNOFF PASS (``runs/signoff-15.rst``). From here
-on, the clock tree, the macros, the pins and their order, the outline and
-the power grid of the base do not change. ECO 1 starts from this routed
-database and ECO 2 from the routed ECO 1, and each revision's sign-off
-configuration holds those items to its start under ``[frozen]``. A change to
-the base flow that would move any of them is a new netlist freeze, with a new
-sign-off of the base and of both ECO revisions. The signed-off ECO runs
-eco1-11 and eco2-8 started from the earlier database of run signoff-14, and
-no ECO revision has been built on signoff-15's yet.
+The netlist is frozen at the routed base that the flow of this revision
+builds from the RTL of commit 9e4532e, the database of run signoff-16
+(``runs/signoff-16.rst``). From here on, the clock tree, the macros, the
+pins and their order, the outline and the power grid of the base do not
+change. ECO 1 starts from this routed database and ECO 2 from the routed
+ECO 1, and each revision's sign-off configuration holds those items to its
+start under ``[frozen]``. A change to the base flow that would move any of
+them is a new netlist freeze, with a new sign-off of the base and of both
+ECO revisions.
 
-A rebuild does not always repeat the base bit for bit. Run signoff-10 rebuilt
-the earlier base of commit 76e444c, and one cell took another orientation at
-placement. Clean builds of commit 54545e5 on other machines fed
-``scan_in[15]`` into another first flop than this machine's build did, and
-missed hold by 1.1 ps until the base had its repair stage. A release that
-rebuilds all three revisions therefore starts both ECOs from the rebuilt
+A rebuild of the base does not always repeat it exactly. A release that
+rebuilds the three revisions therefore starts both ECOs from the rebuilt
 base and signs each off again.

@@ -716,6 +716,17 @@ placement, and the sign-off command's figure for the routed runs.
      -
      -
      - eco1-12.rst
+   * - signoff-16
+     - 9e4532e
+     - rebuilt from an empty ``build/`` with the hold check's rounds, closure round, hold check, repair stage with seven delay cells and a full new route (0 violations after 9 passes), second closure round, hold check with no miss, sign-off run, SIGNOFF PASS
+     - +3.3
+     - 0.0
+     - +5.2 (FF)
+     - 0
+     - pass
+     - 12,446.1
+     - 85,603
+     - signoff-16.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two

@@ -5,19 +5,19 @@ knysna_rp-base,bench_float_list_bytes_per_cycle,16
 knysna_rp-base,bench_int64_values_per_lane_cycle,1
 knysna_rp-base,bench_stream_end_ns,69339
 knysna_rp-base,bench_stream_start_ns,9400
-knysna_rp-base,cell_area_um2,12445.7
+knysna_rp-base,cell_area_um2,12446.1
 knysna_rp-base,core_area_um2,72669.6
 knysna_rp-base,die_area_um2,75163.4
 knysna_rp-base,excepted_endpoints,282
 knysna_rp-base,exceptions,13
-knysna_rp-base,hold_slack_ns,0.004328
+knysna_rp-base,hold_slack_ns,0.005178
 knysna_rp-base,max_delays_ns,10.9411
 knysna_rp-base,period_ns,0.9411
-knysna_rp-base,power_mw,103.762
-knysna_rp-base,setup_slack_ns,0.004493
+knysna_rp-base,power_mw,103.761
+knysna_rp-base,setup_slack_ns,0.003326
 knysna_rp-base,synth_cells,78695
 knysna_rp-base,timed_endpoints,53320
-knysna_rp-base,wire_length_um,795261
+knysna_rp-base,wire_length_um,795326
 knysna_rp-eco1,bench_cycles,73838
 knysna_rp-eco1,bench_float_bytes_per_cycle,15.721
 knysna_rp-eco1,bench_float_list_bytes_per_cycle,16
