@@ -727,6 +727,17 @@ placement, and the sign-off command's figure for the routed runs.
      - 12,446.1
      - 85,603
      - signoff-16.rst
+   * - probe-1
+     - 9e4532e
+     - signoff-16's closure database with the scan inputs' 19 hold buffers taken out (5 hold misses at FF, worst -30.6 ps), repair stage with 14 delay cells and a full new route (0 violations after 8 passes), second closure round, hold check with no miss, ``signoff run --only slack`` pass
+     - +3.0
+     - 0.0
+     - +4.8 (FF)
+     - 0
+     - not run
+     -
+     -
+     - probe-1.rst
 
 Run ci-clone repeated place-4's flow on the same RTL and the same thread
 count in a fresh clone and came out 27 ps worse, with 5 more cells. The two
